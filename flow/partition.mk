@@ -27,7 +27,7 @@ final: final-partition
 # FILES and WORDS changed.
 define content_key
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d" " -f1; echo '$(2)'; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
