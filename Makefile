@@ -14,6 +14,7 @@ include tb/bench.mk
 include flow/partition.mk
 include flow/top.mk
 include tb/netlist.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
@@ -45,7 +46,7 @@ ci-function:
 ci-flow: final-partition image-final-partition final-top image-top
 
 ci-checks: check-partition check-top early-partition early-top equivalence-partition equivalence-top \
-  netlist-sim stage-checks
+  netlist-sim stage-checks counts bad-inputs
 
 # Each stage's slack and router violations, against signoff/pending
 stage-checks:

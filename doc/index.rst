@@ -12,3 +12,4 @@ accelerator, built on ASAP7 at 1.15 GHz as four hardened partitions under a top.
    interface
    design_review
    integration
+   handoff

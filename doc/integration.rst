@@ -145,6 +145,9 @@ measured results, and ``signoff/pending`` lists every miss with its figure and
 cause. The views below come from the routed database of each level, and the
 layout results of every run are recorded in ``runs/``.
 
+``make views`` gathers every view below in ``build/views/``, and ``make signoff``
+runs the whole sign-off of both levels; :doc:`handoff` describes both.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 50 36
