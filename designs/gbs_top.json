@@ -74,7 +74,8 @@
       "+test=backpressure +seed=1",
       "+test=pass2 +seed=1",
       "+test=desc +seed=1",
-      "+test=ahb +seed=1"
+      "+test=ahb +seed=1",
+      "+test=reset_pulse +seed=1"
     ]
   },
   "spec": "doc/spec.rst",

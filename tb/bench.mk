@@ -26,7 +26,7 @@ BENCH_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 BENCH_SIM_CELLS := tb/sim_icg_cell.sv
 
 BENCH_TESTS := workload merge buckets endmark stray core_reset fab_reset \
-               backpressure pass2 desc ahb
+               backpressure pass2 desc ahb reset_pulse
 
 .PHONY: bench bench-verilator
 

@@ -160,6 +160,7 @@ module gbs_tb;
   // accounting since the last register clear
   bit       pass2_mode;
   bit       enable_possible;
+  bit       lines_quiet;
   bit [1:0] ctrl_value;
   int       rows_counted;
   int       lines_counted;
@@ -220,6 +221,7 @@ module gbs_tb;
     // transfer at this edge
     if (core_rst_n && row_valid === 1'b1 && row_ready === 1'b1) begin
       take_beat(row_data, row_keep, row_last);
+      lines_quiet <= 1'b0;
       void'(beats.pop_front());
       head_shown = 1'b0;
     end
@@ -255,6 +257,8 @@ module gbs_tb;
   bit       line_held;
   bit       order_watch;
   int       line_partitions [$];
+  int       line_buckets [$];
+  longint   line_cycles [$];
   bit [511:0] held_data;
   bit [7:0]   held_keep;
   bit [39:0]  held_addr;
@@ -288,9 +292,14 @@ module gbs_tb;
           fail($sformatf("row %0d of the line at %h is unknown", i, line_addr));
         end
       end
+      if (lines_quiet) begin
+        fail($sformatf("a line at %h was sent after a core reset, before any row was taken", line_addr));
+      end
       scoreboard.receive(line_addr, line_data, line_keep, cycle);
       if (order_watch) begin
         line_partitions.push_back(gbs_scoreboard::region_bucket(line_addr) / 128);
+        line_buckets.push_back(gbs_scoreboard::region_bucket(line_addr));
+        line_cycles.push_back(cycle);
       end
       lines_counted++;
       last_line_cycle = cycle;
@@ -330,6 +339,22 @@ module gbs_tb;
   always @(negedge fab_clk) begin
     if (judge_ports && fab_rst_n && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))) begin
       fail("ahb_hreadyout or ahb_hresp unknown");
+    end
+  end
+
+  // last core_clk and fab_clk edges, and the last address phase that the slave took
+  real core_edge_ns;
+  real fab_edge_ns;
+  real address_ns;
+
+  always @(posedge core_clk) begin
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge fab_clk) begin
+    fab_edge_ns = $realtime;
+    if (ahb_hsel && ahb_htrans[1] && ahb_hready && ahb_hreadyout) begin
+      address_ns = $realtime;
     end
   end
 
@@ -1442,6 +1467,167 @@ module gbs_tb;
     end
     wait_idle("bucket state after a core reset");
     check_registers("bucket state after a core reset");
+
+    check_reset_recovery();
+  endtask
+
+  // Recovery from a core reset. After a long reset the core side lowers its
+  // reset indication at the fifth core_clk edge after core_rst_n rises: two edges
+  // of the reset synchronizer, two of the acknowledge's synchronizer and one of
+  // the indication's register. The fabric side sees it fall at the second fab_clk
+  // edge after that, which ends the handshake. A transfer whose address phase
+  // comes before that edge must get ERROR, and one from that edge on must get
+  // OKAY. After a pulse of any length, one between two core_clk edges included, a
+  // transfer sampled 12 or more fab_clk cycles after the release must get OKAY,
+  // and the pulse must have cleared CTRL.
+  task automatic check_reset_recovery();
+    real release_ns;
+    real indication_ns;
+    real seen_ns;
+    real edge_ns;
+    bit clear;
+    int id;
+    int judged;
+    int refused;
+
+    judged = 0;
+    refused = 0;
+    for (int trial = 0; trial < 32; trial++) begin
+      @(negedge fab_clk);
+      assert_core_reset();
+      wait_core(40);
+      fab_phase();
+      release_ns = $realtime;
+      core_rst_n = 1'b1;
+
+      // Edges closer than 20 ps are not judged, since their order is not defined.
+      clear = release_ns - core_edge_ns > 0.02 && core_edge_ns + core_period - release_ns > 0.02;
+      indication_ns = core_edge_ns + 5.0 * core_period;
+      edge_ns = fab_edge_ns + fab_period;
+      while (edge_ns < indication_ns) begin
+        edge_ns += fab_period;
+      end
+      clear = clear && edge_ns - indication_ns > 0.02 && indication_ns - (edge_ns - fab_period) > 0.02;
+      seen_ns = edge_ns + fab_period;
+
+      repeat (1 + trial % 4) @(posedge fab_clk);
+      #0.1;
+      id = ahb.post(1'b0, REG_ID, 32'h0, 3'd2, 1'b1, 0, 1'b0);
+      ahb.wait_done(id);
+      if (clear) begin
+        judged++;
+        if (address_ns < seen_ns - 0.01) begin
+          refused++;
+          if (ahb.okay(id)) begin
+            fail($sformatf("a read sampled %0.3f ns after core_rst_n rose was answered OKAY, %s %0.3f ns",
+                           address_ns - release_ns, "before the reset indication could be seen low at",
+                           seen_ns - release_ns));
+          end
+        end else if (!ahb.okay(id)) begin
+          fail($sformatf("a read sampled %0.3f ns after core_rst_n rose was answered ERROR, %s %0.3f ns",
+                         address_ns - release_ns, "after the reset indication was seen low at",
+                         seen_ns - release_ns));
+        end
+      end
+      wait_answer();
+    end
+    $display("core_reset: %0d transfers judged against the recovery edge, %0d of them before it",
+             judged, refused);
+    if (refused < 8 || judged - refused < 8) begin
+      fail($sformatf("bench: only %0d transfers before the recovery edge and %0d after it",
+                     refused, judged - refused));
+    end
+
+    // pulses of any length, sub-cycle ones included
+    for (int trial = 0; trial < 12; trial++) begin
+      write_ctrl(32'h2);
+      @(posedge core_clk);
+      #(0.05 + 0.2 * real'(rng.below(1000)) / 1000.0);
+      assert_core_reset();
+      if (trial % 3 == 0) begin
+        #(0.1 + 0.3 * real'(rng.below(1000)) / 1000.0);
+      end else begin
+        #(core_period * (1.0 + real'(rng.below(6000)) / 1000.0));
+      end
+      release_ns = $realtime;
+      core_rst_n = 1'b1;
+      repeat (11) @(posedge fab_clk);
+      #0.1;
+      id = ahb.post(1'b0, REG_ID, 32'h0, 3'd2, 1'b1, 0, 1'b0);
+      ahb.wait_done(id);
+      if (address_ns - release_ns < 12.0 * fab_period) begin
+        fail($sformatf("bench: the read came %0.3f ns after the release", address_ns - release_ns));
+      end
+      if (!ahb.okay(id) || ahb.rdata_of(id) != ID_VALUE) begin
+        fail($sformatf("a read %0.3f ns after a core reset pulse of trial %0d was answered %s with %h",
+                       address_ns - release_ns, trial, ahb.okay(id) ? "OKAY" : "ERROR", ahb.rdata_of(id)));
+      end
+      reg_expect(REG_CTRL, 32'h0, "CTRL after a short core reset pulse");
+    end
+  endtask
+
+  // Short core reset pulses while beats and lines move. A pulse of any length
+  // resets the core domain, so neither port may transfer at the first edge after
+  // core_rst_n falls, row_ready must then stay low until CTRL.ENABLE is set again,
+  // and no line from before the pulse may be sent. The pulses fall and rise
+  // between two core_clk edges, span one edge, or last one to four cycles, each
+  // at a random phase.
+  task automatic test_reset_pulse();
+    int buckets [$];
+    row_t rows [$];
+    real width;
+
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        buckets.push_back(128 * p + 30 * i + rng.below(30));
+      end
+    end
+    program_buckets(buckets, 5'd1, -1);
+    start_pass1();
+    start_measure();
+    ready_percent = 90;
+    for (int i = 0; i < 16000; i++) begin
+      rows.push_back(random_row(rng, buckets, 0));
+    end
+    add_rows(rows, 1'b1, PACK_RANDOM, GAP_NONE);
+
+    for (int round = 0; round < 24; round++) begin
+      wait_core(150 + rng.below(150));
+      @(posedge core_clk);
+      case (round % 4)
+        0: begin
+          #(0.05 + 0.2 * real'(rng.below(1000)) / 1000.0);
+          width = 0.1 + 0.4 * real'(rng.below(1000)) / 1000.0;
+        end
+        1: begin
+          width = core_period * (0.5 + 0.4 * real'(rng.below(1000)) / 1000.0);
+          #(width);
+          width = core_period - width + core_period * (0.05 + 0.8 * real'(rng.below(1000)) / 1000.0);
+        end
+        2: begin
+          #(core_period * (0.05 + 0.9 * real'(rng.below(1000)) / 1000.0));
+          width = core_period * (1.0 + real'(rng.below(1000)) / 1000.0);
+        end
+        default: begin
+          #(core_period * (0.05 + 0.9 * real'(rng.below(1000)) / 1000.0));
+          width = core_period * (2.0 + 2.0 * real'(rng.below(1000)) / 1000.0);
+        end
+      endcase
+      assert_core_reset();
+      lines_quiet = 1'b1;
+      #(width);
+      core_rst_n = 1'b1;
+
+      // the beats wait at the port while software sets the unit up again
+      wait_answer();
+      reg_expect(REG_CTRL, 32'h0, "CTRL after a short core reset pulse");
+      program_buckets(buckets, 5'd1, -1);
+      start_pass1();
+    end
+    drain("reset pulses", 60000);
+    wait_idle("reset pulses");
+    check_registers("reset pulses");
+    check_descs(buckets);
   endtask
 
   // Fabric resets with transfers in the first cycles after, and while an access is pending.
@@ -1673,6 +1859,58 @@ module gbs_tb;
     check_descs(buckets);
   endtask
 
+  // A long stall fills the path from one partition to the line port. The merge,
+  // the partition's skid and its output queue hold eleven lines, and the tail
+  // pipeline waits behind them. Once line_ready rises, the skid raises out_ready
+  // again as soon as it has room for every line still on its way, the queue
+  // drains and the pipeline resumes, so the first line that the pipeline
+  // completes follows the eleven within the limit below. The design takes 20
+  // cycles, and a skid that waits for more room than the lines in flight need
+  // takes 29.
+  localparam int STALL_LINES = 12;
+  localparam int STALL_RECOVERY_CYCLES = 24;
+
+  task automatic check_stall_recovery();
+    int buckets [$];
+    row_t rows [$];
+    longint span;
+
+    for (int p = 0; p < 4; p++) begin
+      buckets.push_back(128 * p + rng.below(128));
+    end
+    program_buckets(buckets, 5'd1, -1);
+    start_pass1();
+    start_measure();
+    ready_percent = 100;
+    foreach (buckets[p]) begin
+      rows.delete();
+      for (int i = 0; i < 8 * 20; i++) begin
+        rows.push_back(row_in(buckets[p], 23'(i)));
+      end
+      add_rows(rows, 1'b0, PACK_DENSE, GAP_NONE);
+      set_ready_plan(1'b0, 600);
+      line_cycles.delete();
+      order_watch = 1'b1;
+      while (line_cycles.size() < STALL_LINES) begin
+        @(posedge core_clk);
+      end
+      order_watch = 1'b0;
+      span = line_cycles[STALL_LINES - 1] - line_cycles[0];
+      $display("backpressure: partition %0d sent %0d lines in %0d cycles after a long stall", p,
+               STALL_LINES, span);
+      if (span > STALL_RECOVERY_CYCLES) begin
+        fail($sformatf("partition %0d took %0d cycles for its first %0d lines after a long stall, limit %0d",
+                       p, span, STALL_LINES, STALL_RECOVERY_CYCLES));
+      end
+      drain("stall recovery", 20000);
+    end
+    add_beat('0, 4'b0000, 1'b1, 0);
+    drain("stall recovery flush", 20000);
+    wait_idle("stall recovery");
+    check_registers("stall recovery");
+    check_descs(buckets);
+  endtask
+
   // line_ready low for 1, 2 and 500 cycles with rows of two buckets of one tail bank.
   task automatic test_backpressure();
     int buckets [$];
@@ -1682,6 +1920,7 @@ module gbs_tb;
     int bucket;
 
     check_merge_order();
+    check_stall_recovery();
 
     for (int p = 0; p < 4; p++) begin
       bucket = 128 * p + 2 * rng.below(60);
@@ -1914,6 +2153,94 @@ module gbs_tb;
     wait_idle("pass 2 engines");
     check_registers("pass 2 engines");
     check_descs(order);
+
+    check_packer_rotation();
+  endtask
+
+  // The line packer serves the engines round robin, from the engine after the
+  // one that it served last. In each partition bucket A loads into engine 0 and
+  // bucket B into engine 1, 256 rows each, and A is written out first. While B is
+  // written out, two small buckets go to the lowest idle engines, C to engine 0
+  // and then D to engine 2, and both are sorted before B ends. Engine 2 is next
+  // after engine 1, so the line of D must leave before the line of C, although C
+  // came first. The interface leaves this order free, so the check holds the
+  // design to its own arbitration. A packer that restarts from engine 0 sends C
+  // first.
+  task automatic check_packer_rotation();
+    int long_bucket [2][4];
+    int short_bucket [2][4];
+    int buckets [$];
+    int base;
+    int place [int];
+    bit sent [4];
+    int sent_count;
+    row_t rows [$];
+
+    base = rng.below(30);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 2; i++) begin
+        long_bucket[i][p] = 128 * p + base + 4 * i;
+        short_bucket[i][p] = 128 * p + base + 4 * i + 2;
+        buckets.push_back(long_bucket[i][p]);
+        buckets.push_back(short_bucket[i][p]);
+      end
+    end
+    program_buckets(buckets, 5'd5, -1);
+    start_measure();
+    line_buckets.delete();
+    order_watch = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        rows.delete();
+        for (int j = 0; j < 256; j++) begin
+          rows.push_back(row_in(long_bucket[i][p], 23'(rng.next32())));
+        end
+        add_rows(rows, 1'b1, PACK_DENSE, GAP_NONE);
+      end
+    end
+
+    // C and D of a partition once its bucket B shows at the line port
+    sent_count = 0;
+    while (sent_count < 4) begin
+      @(posedge core_clk);
+      foreach (line_buckets[k]) begin
+        for (int p = 0; p < 4; p++) begin
+          if (!sent[p] && line_buckets[k] == long_bucket[1][p]) begin
+            sent[p] = 1'b1;
+            sent_count++;
+            for (int i = 0; i < 2; i++) begin
+              rows.delete();
+              for (int j = 0; j < 8; j++) begin
+                rows.push_back(row_in(short_bucket[i][p], 23'(j * 1021 + 5)));
+              end
+              add_rows(rows, 1'b1, PACK_DENSE, GAP_NONE);
+            end
+          end
+        end
+      end
+    end
+    drain("packer rotation", 20000);
+    order_watch = 1'b0;
+
+    foreach (line_buckets[k]) begin
+      place[line_buckets[k]] = k;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!place.exists(short_bucket[0][p]) || !place.exists(short_bucket[1][p])) begin
+        fail($sformatf("packer rotation: no line of bucket %0d or %0d", short_bucket[0][p],
+                       short_bucket[1][p]));
+      end else if (place[short_bucket[0][p]] < place[long_bucket[1][p]]
+                   || place[short_bucket[1][p]] < place[long_bucket[1][p]]) begin
+        fail($sformatf("packer rotation: a short bucket of partition %0d left before bucket %0d ended", p,
+                       long_bucket[1][p]));
+      end else if (place[short_bucket[0][p]] < place[short_bucket[1][p]]) begin
+        fail($sformatf("packer rotation: bucket %0d of engine 0 left before bucket %0d of engine 2",
+                       short_bucket[0][p], short_bucket[1][p]));
+      end
+    end
+    wait_idle("packer rotation");
+    check_registers("packer rotation");
+    check_descs(buckets);
   endtask
 
   // 256 rows of one bucket whose 7-bit digits take every value. Each digit has
@@ -2309,6 +2636,7 @@ module gbs_tb;
     fab_release = 1'b0;
     line_held = 1'b0;
     order_watch = 1'b0;
+    lines_quiet = 1'b0;
     ready_percent = 100;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
@@ -2346,6 +2674,7 @@ module gbs_tb;
       "pass2":        test_pass2();
       "desc":         test_desc();
       "ahb":          test_ahb();
+      "reset_pulse":  test_reset_pulse();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_bench();
