@@ -57,6 +57,11 @@ the pin rises. Every other flop takes this synchronized reset as a synchronous
 reset, so that it can be a scan flop, and the clock must run for the reset to
 act. A pulse of any length resets its domain fully, even one that falls and rises
 between two clock edges, because the synchronizer holds it for two edges.
+``row_ready`` and ``line_valid`` are gated by ``core_rst_n`` itself and by a
+second reset synchronizer of the same kind beside each port
+(``u_ingress.u_port_reset_sync`` and ``u_merge.u_port_reset_sync``), so that
+neither port transfers from the pin's fall until the synchronous reset has
+cleared its register.
 
 The AHB-Lite response state is the one exception. Its two flops drive
 ``ahb_hreadyout`` and ``ahb_hresp`` and are cleared by ``fab_rst_n`` itself at a

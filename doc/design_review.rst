@@ -75,9 +75,15 @@ Only faults shown by a failing case are listed. The plan, and with it
        first core edge after ``core_rst_n`` falls a beat is counted as taken and
        then lost.
      - serious
-     - Both are gated by the asynchronously asserted reset.
+     - Both are gated by the reset pin and by a reset synchronizer of the
+       port's own, which is cleared with the pin and released two edges after
+       it. The pin alone let a beat and a line through at the first edge after
+       a pulse that fell and rose between two edges; ``+test=reset_pulse``
+       found that in the RTL, and the port synchronizers close it.
      - ``+test=core_reset`` (reset at random phases with ``row_valid`` high,
-       beats taken checked against the model)
+       beats taken checked against the model) and ``+test=reset_pulse``
+       (pulses shorter than a cycle, across one edge and of one to four
+       cycles, at random phases, during traffic)
    * - R7
      - During a stall the held stage-1 row keeps reading the tail memory, so the
        held stage-2 row compares against another bucket's open row when the

@@ -568,7 +568,11 @@ Reset of one clock domain
 
 When ``core_rst_n`` falls, ``row_ready`` and ``line_valid`` go low before the
 next ``core_clk`` edge, because both are gated by the reset pin itself, so
-neither port transfers at that edge. The datapath is then emptied, which loses
+neither port transfers at that edge. Each port also has a reset synchronizer
+of its own, cleared with the pin and released at the second edge after it, so
+a pulse of any length, one that falls and rises between two edges included,
+keeps both ports closed until the synchronous reset has emptied the port
+registers. The datapath is then emptied, which loses
 the rows taken, the open rows and the lines not yet taken. CTRL, ERROR and the
 counters are cleared, and the staging and read-hold registers keep their values,
 since they have no reset. The descriptor SRAM is not cleared. A descriptor commit that was in flight may have taken effect, and

@@ -107,6 +107,7 @@ module gbs_line_merge (
 
   // line register
   logic                    line_valid_q;
+  logic                    port_rst_n;
   logic [DESC_ADDR_W-1:0]  line_addr_q;
   logic                    line_taken;
   logic                    line_load;
@@ -356,7 +357,18 @@ module gbs_line_merge (
   assign oldest_addr = oldest_bypass ? current_addr : oldest_addr_stored;
 
   // line register
-  assign line_valid = line_valid_q & core_rst_n_pin;
+  // The raw reset pin gates the line so that no line leaves at the first edge
+  // after core_rst_n falls. A pulse that falls and rises between two edges is
+  // gone by the next edge, so the port also has a reset synchronizer of its
+  // own: it is cleared with the pin and released at the second edge after it,
+  // by when the synchronous reset has cleared the line register.
+  gbs_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .rst_n_pin  (core_rst_n_pin),
+    .rst_n_sync (port_rst_n)
+  );
+
+  assign line_valid = line_valid_q & port_rst_n & core_rst_n_pin;
   assign line_taken = line_valid & line_ready;
   assign queue_pop = oldest_ready & (oldest_drop | !line_valid_q | line_taken);
   assign line_load = queue_pop & !oldest_drop;

@@ -29,10 +29,21 @@ module gbs_row_ingress (
 
   logic accept;
   logic beat_clk;
+  logic port_rst_n;
 
   // The raw reset pin gates the registered ready so that no beat is taken at
   // the first edge after core_rst_n falls, before the synchronous reset acts.
-  assign row_ready = ready_q & core_rst_n_pin;
+  // A pulse that falls and rises between two edges is gone by the next edge,
+  // so the port also has a reset synchronizer of its own: it is cleared with
+  // the pin and released at the second edge after it, by when the synchronous
+  // reset has cleared the registered ready.
+  gbs_reset_sync u_port_reset_sync (
+    .clk        (clk),
+    .rst_n_pin  (core_rst_n_pin),
+    .rst_n_sync (port_rst_n)
+  );
+
+  assign row_ready = ready_q & port_rst_n & core_rst_n_pin;
   assign accept = row_valid & row_ready;
 
   // ready for the next cycle
