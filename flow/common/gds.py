@@ -9,6 +9,7 @@
 # matches black_boxes: those macros ship an abstract only, so they stay empty
 # cells and are checked at their pins.
 
+import os
 import re
 import sys
 
@@ -18,7 +19,15 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# KLayout looks for a relative LEF path beside the DEF and, finding none there,
+# drops every via and cell view that it defines with only a warning, so each
+# path is made absolute and must exist.
+lef_paths = [os.path.abspath(path) for path in lefs.split()]
+absent = [path for path in lef_paths if not os.path.isfile(path)]
+if absent:
+    print("gds: no LEF file " + ", ".join(absent))
+    sys.exit(1)
+config.lef_files = lef_paths
 config.macro_resolution_mode = 2
 options.lefdef_config = config
 
