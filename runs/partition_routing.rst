@@ -66,3 +66,23 @@ on VSS, but detailed routing ended with 1,641 violations, about 1,500 of them
 where the new M2-M5 via stacks cross the gather channel. The grid change was
 taken back. The next attempt keeps the pairs and drops their vias between the
 bank rows. The drop stays listed in ``signoff/pending`` at 1.063%.
+
+Third attempt: vias kept off the gather channel, deeper channel-facing pins
+---------------------------------------------------------------------------
+
+Run on a copy of the flow at commit 99d9628 with four changes to
+``flow/partition``: the extra M5 pairs over each register file and in the bank
+channels, with their M2 to M5 stacks only inside the bank channels; the
+channel-facing control and scan pins placed six M5 tracks apart and 0.4 um
+deep, clear of the straps, with M5 keep-outs between them; the rows along the
+north and south die edges left out; and each register file's clock through two
+buffers from one level above its leaf. Placement read +72.1 ps and the tree
++60.7 ps at SS and +8.0 ps of hold at FF, but detailed routing ended with
+1,772 violations (768 end-of-line keep-out, 349 end-of-line spacing, 295
+shorts), 1,138 of them in the 20 um square at (160, 80) um over the bucket
+banks.
+
+A fourth run kept the pins, rows and clock changes and the stock grid. It
+ended with 96 router violations. Neither change was kept: the partition
+stays at the flow of commit 894dfa5, its drop stays listed at 1.063%, and the
+top's 181 violations at the partition pins stay open.

@@ -20,6 +20,13 @@ place_pin -pin_name core_clk -layer M5 -location [list $north_centre $die_top] -
 place_pin -pin_name fab_clk -layer M5 -location [list [expr {$north_centre + 2.4}] $die_top] \
   -force_to_die_boundary
 
+# row_ready and line_valid are gated by the raw core_rst_n, whose paths to
+# them have one period less the output delay. They stand with their
+# partners at the north ends of their edges, nearest the reset pin.
+set reset_gated_span 12.0
+set north_west_pins {row_ready row_valid}
+set north_east_pins {line_valid line_ready}
+
 set north_pins {}
 set west_pins {}
 set east_pins {}
@@ -27,6 +34,7 @@ set south_pins {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
   switch -glob -- $name {
+    row_ready - row_valid - line_valid - line_ready { }
     row_* { lappend west_pins $name }
     line_* { lappend east_pins $name }
     scan_* { lappend south_pins $name }
@@ -34,6 +42,9 @@ foreach port [get_ports *] {
     default { lappend north_pins $name }
   }
 }
+set north_end [format "%.3f-%.3f" [expr {$die_top - $reset_gated_span}] [expr {$die_top - 2}]]
+set_io_pin_constraint -pin_names $north_west_pins -region left:$north_end
+set_io_pin_constraint -pin_names $north_east_pins -region right:$north_end
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" \
