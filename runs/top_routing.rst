@@ -75,3 +75,27 @@ congestion), deepen or spread the partition's channel-facing pins, hang the
 partition's SRAM clock pins lower on its tree, balance the top's clock on
 global-route parasitics, and place the register block next to the AHB bridge,
 where a -103 ps path ran in an earlier layout.
+
+Round 2: held crossing repeaters and a reset path of its own
+------------------------------------------------------------
+
+Run at commit fa4e6b3 (flow) on the partition of commit 894dfa5's flow, eight
+threads. The crossing repeaters took free sites beside their partition pins,
+and the port resets ran from the pin through a root buffer, a channel
+repeater and a strip repeater on nets that repair leaves alone. Placed WNS
++22.9 ps at SS, -45.5 ps after the tree, -2.4 ps at global route after
+repair, +22.1 ps routed and extracted (flow report), hold +9.2 ps at FF, 180
+router violations at the partitions' pin rows, core skew 125.4 ps in the
+flow's report. ``signoff run signoff/gbs_top.toml --only
+slack,electrical,clocks`` read setup +16.2 ps and hold +8.9 ps; slew failed
+on 2,049 pins (worst 0.893 ns, lane 2 skid inputs) and the clock check passed
+all its items.
+
+Two trials before it failed: one placement of the same scripts left the
+reset gates behind 15 repair buffers that wandered through the horizontal
+channel (placed -279 ps, on the port reset alone), and regions that held the
+line skid entries to the half of the east strip facing their partition
+overflowed global routing (up to 151% of the tracks at (489, 139) um, where
+the merge packed); with the regions over the full strip width the
+legalizer could not place 10,087 cells, and padding the merge's cells left no
+room at all. Neither was kept.
