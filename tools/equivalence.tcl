@@ -41,7 +41,7 @@ foreach macro $macros {
 set channel [open $files r]
 set sources [lsearch -all -inline -not [split [string trim [read $channel]] \n] {}]
 close $channel
-set command [list $gatesyn ref --top $top --threads $threads -o $out/inputs/reference.v]
+set command [list $gatesyn ref --top $top --threads $threads --ignore-assertions -o $out/inputs/reference.v]
 foreach lib $libs { lappend command --lib $lib }
 foreach port $remove_ports { lappend command --remove-port $port }
 # hardened blocks are compared at their pins

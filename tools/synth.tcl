@@ -65,7 +65,9 @@ foreach line [split [read $channel] \n] {
   if {$line ne "" && ![string match #* $line]} { lappend sources $line }
 }
 close $channel
-set options [list -top $top]
+# The assertions' own reset flag is written by an assertion action, which
+# synthesis refuses unless assertions are dropped.
+set options [list -top $top -ignore_assertions]
 foreach box $blackboxes {
   lappend options -blackbox $box
 }
