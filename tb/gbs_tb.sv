@@ -6,10 +6,12 @@ module gbs_tb;
   import gbs_model_pkg::*;
 
   // ports of the unit
-  logic         core_clk;
-  logic         core_rst_n;
-  logic         fab_clk;
-  logic         fab_rst_n;
+  // The clocks start low and the resets high, so that the resets fall at time 0
+  // whatever state the simulator starts from and no clock edge comes first.
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         fab_clk = 1'b0;
+  logic         fab_rst_n = 1'b1;
   logic         row_valid;
   logic         row_ready;
   logic [255:0] row_data;
@@ -38,7 +40,7 @@ module gbs_tb;
 
   // The bus master leaves its reset separately, so that it can start a transfer in the
   // first fabric cycle after fab_rst_n rises.
-  logic         master_rst_n;
+  logic         master_rst_n = 1'b1;
   logic         judge_ports;
 
   gbs_top dut (

@@ -91,6 +91,11 @@ module gbs_bucket_buffer (
   end
 
   // slot banks
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     for (genvar half = 0; half < 2; half++) begin : g_half
       assign bank_read[slot][half] = read_valid && read_keep[slot] && (read_location[0] == 1'(half));
@@ -107,7 +112,7 @@ module gbs_bucket_buffer (
       );
 
       // A write and a read of one word in one cycle give unknown read data.
-      a_no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
         !(bank_read[slot][half] && bank_write[slot][half]
           && (read_location[6:1] == write_location[6:1])));
     end

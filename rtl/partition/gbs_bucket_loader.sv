@@ -79,8 +79,13 @@ module gbs_bucket_loader #(
 
   assign busy = loading || (load_valid != '0);
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // checks
-  a_one_engine_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_engine_loaded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     (load_valid & (load_valid - 1'b1)) == '0);
 
 endmodule

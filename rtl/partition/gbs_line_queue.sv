@@ -117,14 +117,19 @@ module gbs_line_queue (
 
   assign busy = (count != 3'd0) || head_leaving;
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // checks
-  a_queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     line_valid |-> count_kept < 3'(DEPTH));
 
-  a_send_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_send_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     out_valid |-> count != 3'd0);
 
-  a_pin_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pin_copy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     out_valid == head_leaving);
 
 endmodule

@@ -110,11 +110,16 @@ module gbs_row_input (
 
   assign busy = port_valid || !skid_clear;
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // checks
-  a_skid_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_skid_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     store && !pop |-> count < 4'(DEPTH));
 
-  a_head_taken_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_head_taken_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     head_take |-> head_valid);
 
 endmodule

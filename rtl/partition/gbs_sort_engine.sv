@@ -484,12 +484,17 @@ module gbs_sort_engine (
     end
   end
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // checks
-  load_into_busy_engine: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  load_into_busy_engine: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     load_valid |-> load_open);
-  ping_read_and_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  ping_read_and_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(ping_we && read_issue && read_ping));
-  pong_read_and_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pong_read_and_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !(pong_we && read_issue && !read_ping));
 
 endmodule

@@ -360,17 +360,22 @@ module gbs_tail_pipeline (
 
   assign busy = flush_active || stage1_valid || stage2_valid || stage3_valid;
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // checks
 
   // Without a hold, a row reaches its tail write three cycles after the
   // partition input register, inside the limit of five. A hold delays every
   // stage alike, as the next check shows.
-  a_tail_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tail_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $past(take_row && head_from_port, 3) && $past(advance, 2) && $past(advance, 1) && advance
     |-> (|tail_write) && (stage3_key == $past(head_row[63:32], 3)));
 
   // A stall holds every stage and the bypass registers, and issues no access.
-  a_stall_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_stall_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $past(!advance) |-> ({stage1_valid, stage1_flush, stage1_row, stage1_bucket,
                    stage2_valid, stage2_flush, stage2_row, stage2_bucket,
                    stage2_state_open, stage2_state_count,
@@ -388,11 +393,11 @@ module gbs_tail_pipeline (
                    stage4_key, stage4_value, stage4_open, stage4_count,
                    flush_active, flush_bucket, state_open})));
 
-  a_stall_no_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_stall_no_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     !advance |-> !(|tail_read) && !(|tail_write) && !evict_write && !drain_request && !head_take);
 
   // The open row seen by a held stage-2 row does not change during the stall.
-  a_stall_keeps_tail_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_stall_keeps_tail_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $past(stage2_valid && !advance) |-> (tail_row === $past(tail_row)));
 
 endmodule

@@ -164,17 +164,22 @@ module gbs_desc_table (
     desc_rdata <= macro_rdata[done_macro];
   end
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // one access a cycle on each macro, and the write address selected
   for (genvar m = 0; m < 2; m++) begin : g_check
     property one_access;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
         32'(ahb_here[m]) + 32'(read_here[m]) + 32'(merge_stage2[m]) <= 1;
     endproperty
     assert property (one_access);
   end
 
   property no_request_while_pending;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(desc_req && access_pending);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(desc_req && access_pending);
   endproperty
   assert property (no_request_while_pending);
 

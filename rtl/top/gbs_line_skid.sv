@@ -103,9 +103,14 @@ module gbs_line_skid (
 
   assign busy = (count != 3'd0) | out_valid;
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // lines arrive only into free entries
   property no_overflow;
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(full && out_valid);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) !(full && out_valid);
   endproperty
   assert property (no_overflow);
 

@@ -175,9 +175,14 @@ module gbs_row_fifo #(
 
   assign busy = (used != 9'd0) | read_q | in_valid;
 
+  // The checks wait until reset has been seen low, because the simulator may
+  // start from any state. The action only feeds the checks, so synthesis drops it.
+  bit checks_on = 1'b0;
+  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+
   // the ready reservation keeps every write inside the FIFO
   property no_overflow;
-    @(posedge clk) disable iff (rst_n !== 1'b1) (10'(used) + 10'(wr_count)) <= 10'(DEPTH);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (10'(used) + 10'(wr_count)) <= 10'(DEPTH);
   endproperty
   assert property (no_overflow);
 
