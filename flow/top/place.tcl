@@ -136,28 +136,28 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
     if {!$far} continue
     set pin [get_pins $name/[[$iterm getMTerm] getName]]
     if {[$iterm isOutputSignal]} {
-      set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets [$net getName]] \
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
         -location [list $channel_x $y] -buffer_name crossing -net_name crossing_net]
       set long_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
       hold_on_free_site [$block findInst [get_full_name $buffer]] $channel_x $y $channel_low $channel_high
 
-      # A control output with more loads than a line bit's four skid entries
-      # gets a second buffer where the crossing reaches the far strip, so
-      # the wire across the partition ends on one input pin.
+      # Every output crossing gets a second buffer where it reaches the far
+      # strip, so the wire across the partition ends on one input pin. Left
+      # to end on the four skid entries of a line bit, wherever in the strip
+      # they stood, the wires of the west partitions' lines ran up to 440 um
+      # and reached 0.85 ns of slew.
       set loads [get_pins -of_objects [get_nets [$long_net getName]] -filter "direction == input"]
-      if {[llength $loads] > 4} {
-        set load_x 0.0
-        foreach load $loads {
-          lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] inst_x
-          set load_x [expr {$load_x + $inst_x / double($dbu) / [llength $loads]}]
-        }
-        set far_x [expr {$load_x > $channel_x ? $east_strip_edge : $west_strip_edge}]
-        set far [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
-          -location [list $far_x $y] -buffer_name crossing_far -net_name crossing_far_net]
-        set_dont_touch [get_cells [get_full_name $far]]
-        hold_at_strip [$block findInst [get_full_name $far]] $far_x $y
-        incr far_buffers
+      set load_x 0.0
+      foreach load $loads {
+        lassign [[[sta::sta_to_db_pin $load] getInst] getLocation] inst_x
+        set load_x [expr {$load_x + $inst_x / double($dbu) / [llength $loads]}]
       }
+      set far_x [expr {$load_x > $channel_x ? $east_strip_edge : $west_strip_edge}]
+      set far [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+        -location [list $far_x $y] -buffer_name crossing_far -net_name crossing_far_net]
+      set_dont_touch [get_cells [get_full_name $far]]
+      hold_at_strip [$block findInst [get_full_name $far]] $far_x $y
+      incr far_buffers
     } else {
       set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin \
         -location [list $channel_x $y] -buffer_name crossing -net_name crossing_net]
