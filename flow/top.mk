@@ -88,12 +88,13 @@ $(TOP_LAYOUT): private export TOP_FINAL_SPEF = $(TOP_DIR)/6_final.spef
 # Floorplan settings, in um: least widths of the strips beside the partition
 # grid, the channel between partitions, the margin for pins and buffers at the
 # north and south edges, the keep-out around every block, and the stretch of
-# the north edge that takes the AHB-Lite, clock and reset pins. The strips
+# the north edge that takes the AHB-Lite, clock and reset pins, and the
+# stretch of the east edge that takes the line pins. The strips
 # widen beyond their least widths until their units' cells fill no more than
 # the strip utilization before repair, which leaves room for the clock trees,
 # hold buffers and the wires into the channels.
 TOP_FLOORPLAN_SETTINGS := TOP_WEST_STRIP=62 TOP_EAST_STRIP=30 TOP_STRIP_UTILIZATION=0.32 TOP_CHANNEL=12 \
-  TOP_EDGE_MARGIN=5 TOP_MACRO_HALO=2 TOP_NORTH_PIN_SPAN=60
+  TOP_EDGE_MARGIN=5 TOP_MACRO_HALO=2 TOP_NORTH_PIN_SPAN=60 TOP_LINE_PIN_SPAN=100
 
 # Placement settings
 TOP_PLACE_SETTINGS := TOP_PLACE_DENSITY=0.62

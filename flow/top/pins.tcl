@@ -46,7 +46,14 @@ set north_end [format "%.3f-%.3f" [expr {$die_top - $reset_gated_span}] [expr {$
 set_io_pin_constraint -pin_names $north_west_pins -region left:$north_end
 set_io_pin_constraint -pin_names $north_east_pins -region right:$north_end
 set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
+# The line pins take the middle of the east edge, between the bands where
+# the north and south partitions' lines enter the strip, so the merge that
+# joins the four lanes stays in one piece there. Spread over the whole edge,
+# it pulled the queue's select tree over the strip's full height.
+set line_middle [expr {([[[$block findInst u_partition_2] getBBox] yMax] + [[[$block findInst u_partition_0] getBBox] yMin]) / 2.0 / $dbu}]
+set line_span $::env(TOP_LINE_PIN_SPAN)
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.3f-%.3f" \
+  [expr {$line_middle - $line_span / 2}] [expr {$line_middle + $line_span / 2}]]
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" \
   [expr {$north_centre - $north_span / 2}] [expr {$north_centre + $north_span / 2}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
