@@ -86,6 +86,33 @@ set column_x [list [snap $west_strip $pin_pitch] \
 set lower_y [snap $edge_margin $pin_pitch]
 set lower_y [expr {$lower_y + fmod($pin_pitch / 2 - fmod($partition_height, $pin_pitch) + 2 * $pin_pitch, $pin_pitch)}]
 set upper_y [snap [expr {$lower_y + $partition_height + $channel}] $pin_pitch]
+
+# The clock, control and scan pins face the horizontal channel on M5, 84 nm
+# deep, and the router lands on them from M6. A via's M5 enclosure reaches
+# 27 nm either side of its M6 track, so a track must run 30 to 54 nm inside
+# the partition's edge. The first layout missed that by 3 nm on every such
+# pin of the lower pair, which the router marked as shorts against the
+# partition, so each pair moves by whole M4 pitches until its edge is right.
+set m6_grid [$block findTrackGrid [[$block getTech] findLayer M6]]
+set m6_rows [$m6_grid getGridY]
+set m6_offset [um [lindex $m6_rows 0]]
+set m6_pitch [um [expr {[lindex $m6_rows 1] - [lindex $m6_rows 0]}]]
+proc track_inside {edge inward} {
+  set phase [expr {fmod($edge - $::m6_offset + 100 * $::m6_pitch, $::m6_pitch)}]
+  set depth [expr {$inward > 0 ? fmod($::m6_pitch - $phase, $::m6_pitch) : $phase}]
+  return [expr {$depth >= 0.030 - 1e-6 && $depth <= 0.054 + 1e-6}]
+}
+for {set step 0} {![track_inside [expr {$lower_y + $partition_height}] -1]} {incr step} {
+  if {$step == 4} { error "no M4 pitch puts an M6 track inside the lower partitions' channel pins" }
+  set lower_y [expr {$lower_y + $pin_pitch}]
+}
+for {set step 0} {![track_inside $upper_y 1] || $upper_y - $lower_y - $partition_height > $channel + 1e-6} {incr step} {
+  if {$step == 8} { error "no M4 pitch puts an M6 track inside the upper partitions' channel pins" }
+  set upper_y [expr {$upper_y - $pin_pitch}]
+}
+puts [format "floorplan: partition rows at y %.3f and %.3f um, channel %.3f um" $lower_y $upper_y \
+  [expr {$upper_y - $lower_y - $partition_height}]]
+
 if {$upper_y + $partition_height > $die_height - $edge_margin / 2} {
   error "the partitions do not fit the die height of $die_height um"
 }
