@@ -449,6 +449,36 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
+# Partition trim
+# Each partition spreads its own sinks over about 90 ps, so the four must
+# reach their clock pins within a few picoseconds of each other for the
+# whole tree to stay inside its skew. The group balance above can leave a
+# partition most of a delay buffer early (18 ps in one layout), so an early
+# partition gets one more buffer while it is over half a buffer's delay
+# ahead of the latest.
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  learn_pad_delays
+  set pin_arrivals [dict create]
+  dict for {name node} $partition_nodes {
+    dict set pin_arrivals $name [get_property [get_pins $name/core_clk] arrival_max_rise]
+  }
+  set latest_pin [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
+  set added 0
+  dict for {name at} $pin_arrivals {
+    set step [expr {[dict exists $pad_delay $name] ? [dict get $pad_delay $name] : 20.0}]
+    if {$latest_pin - $at > 0.5 * $step} {
+      add_pads $name [[dict get $partition_taps $name] findITerm A] 1 BUFx2_ASAP7_75t_L
+      incr added
+    }
+  }
+  puts [format "timing: partition trim round %d, clock pins %.1f to %.1f ps, %d delay buffers added" $round \
+    [tcl::mathfunc::min {*}[dict values $pin_arrivals]] $latest_pin $added]
+  incr pads $added
+  if {$added == 0} break
+  detailed_placement
+}
+
 # SRAM clock pins onto the register tree
 # Once the registers are balanced, the SRAMs join their trees. The two clock
 # pins of an SRAM load a net about as much as 50 registers, so
