@@ -91,10 +91,17 @@ module gbs_bucket_buffer (
   end
 
   // slot banks
-  // The checks wait until reset has been seen low, because the simulator may
-  // start from any state. The action only feeds the checks, so synthesis drops it.
+  // The checks wait until rst_n has been low at four edges in a row, because
+  // the simulator may start from any state, and a reset that comes through
+  // pipeline registers can first show short false lows. The actions only
+  // feed the checks, so synthesis drops them.
   bit checks_on = 1'b0;
-  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+  int reset_low = 0;
+  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
+    else begin
+      reset_low++;
+      if (reset_low >= 4) checks_on = 1'b1;
+    end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     for (genvar half = 0; half < 2; half++) begin : g_half

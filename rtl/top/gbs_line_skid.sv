@@ -103,10 +103,17 @@ module gbs_line_skid (
 
   assign busy = (count != 3'd0) | out_valid;
 
-  // The checks wait until reset has been seen low, because the simulator may
-  // start from any state. The action only feeds the checks, so synthesis drops it.
+  // The checks wait until rst_n has been low at four edges in a row, because
+  // the simulator may start from any state, and a reset that comes through
+  // pipeline registers can first show short false lows. The actions only
+  // feed the checks, so synthesis drops them.
   bit checks_on = 1'b0;
-  assert property (@(posedge clk) rst_n !== 1'b0 || checks_on) else checks_on = 1'b1;
+  int reset_low = 0;
+  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
+    else begin
+      reset_low++;
+      if (reset_low >= 4) checks_on = 1'b1;
+    end
 
   // lines arrive only into free entries
   property no_overflow;
