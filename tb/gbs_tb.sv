@@ -1251,6 +1251,26 @@ module gbs_tb;
     check_descs(targets);
   endtask
 
+  // A pass-1 table of random rows over four buckets of each partition, queued
+  // at the row port for the reset runs to cut into.
+  task automatic start_reset_traffic(ref int buckets[$], input int count, input int percent);
+    row_t rows [$];
+
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        buckets.push_back(128 * p + 30 * i + rng.below(30));
+      end
+    end
+    program_buckets(buckets, 5'd1, -1);
+    start_pass1();
+    start_measure();
+    ready_percent = percent;
+    for (int i = 0; i < count; i++) begin
+      rows.push_back(random_row(rng, buckets, 0));
+    end
+    add_rows(rows, 1'b1, PACK_RANDOM, GAP_NONE);
+  endtask
+
   // Core reset across AHB accesses, in mid-traffic, and with an access and a beat just after.
   task automatic test_core_reset();
     int offsets [9] = '{-4, -2, 0, 2, 4, 6, 9, 13, 18};
@@ -1371,19 +1391,7 @@ module gbs_tb;
     reg_expect(REG_CTRL, 32'h0, "CTRL after a write refused in reset");
 
     // resets in mid-traffic, with a beat and an access in the first cycle after each
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < 4; i++) begin
-        buckets.push_back(128 * p + 30 * i + rng.below(30));
-      end
-    end
-    program_buckets(buckets, 5'd1, -1);
-    start_pass1();
-    start_measure();
-    ready_percent = 80;
-    for (int i = 0; i < 6000; i++) begin
-      rows.push_back(random_row(rng, buckets, 0));
-    end
-    add_rows(rows, 1'b1, PACK_RANDOM, GAP_NONE);
+    start_reset_traffic(buckets, 6000, 80);
     for (int round = 0; round < 5; round++) begin
       wait_core(100 + rng.below(300));
       core_phase();
@@ -1576,22 +1584,9 @@ module gbs_tb;
   // at a random phase.
   task automatic test_reset_pulse();
     int buckets [$];
-    row_t rows [$];
     real width;
 
-    for (int p = 0; p < 4; p++) begin
-      for (int i = 0; i < 4; i++) begin
-        buckets.push_back(128 * p + 30 * i + rng.below(30));
-      end
-    end
-    program_buckets(buckets, 5'd1, -1);
-    start_pass1();
-    start_measure();
-    ready_percent = 90;
-    for (int i = 0; i < 16000; i++) begin
-      rows.push_back(random_row(rng, buckets, 0));
-    end
-    add_rows(rows, 1'b1, PACK_RANDOM, GAP_NONE);
+    start_reset_traffic(buckets, 16000, 90);
 
     for (int round = 0; round < 24; round++) begin
       wait_core(150 + rng.below(150));
