@@ -260,7 +260,6 @@ module gbs_tb;
   bit       order_watch;
   int       line_partitions [$];
   int       line_buckets [$];
-  longint   line_cycles [$];
   bit [511:0] held_data;
   bit [7:0]   held_keep;
   bit [39:0]  held_addr;
@@ -301,7 +300,6 @@ module gbs_tb;
       if (order_watch) begin
         line_partitions.push_back(gbs_scoreboard::region_bucket(line_addr) / 128);
         line_buckets.push_back(gbs_scoreboard::region_bucket(line_addr));
-        line_cycles.push_back(cycle);
       end
       lines_counted++;
       last_line_cycle = cycle;
@@ -1856,21 +1854,13 @@ module gbs_tb;
     check_descs(buckets);
   endtask
 
-  // A long stall fills the path from one partition to the line port. The merge,
-  // the partition's skid and its output queue hold eleven lines, and the tail
-  // pipeline waits behind them. Once line_ready rises, the skid raises out_ready
-  // again as soon as it has room for every line still on its way, the queue
-  // drains and the pipeline resumes, so the first line that the pipeline
-  // completes follows the eleven within the limit below. The design takes 20
-  // cycles, and a skid that waits for more room than the lines in flight need
-  // takes 29.
-  localparam int STALL_LINES = 12;
-  localparam int STALL_RECOVERY_CYCLES = 24;
-
+  // A long stall fills the path from one partition to the line port, with the
+  // merge, the partition's skid and its output queue full and the tail pipeline
+  // waiting behind them. Every line must still come out whole once line_ready
+  // rises. How soon the lines restart is not specified, so it is not judged.
   task automatic check_stall_recovery();
     int buckets [$];
     row_t rows [$];
-    longint span;
 
     for (int p = 0; p < 4; p++) begin
       buckets.push_back(128 * p + rng.below(128));
@@ -1886,19 +1876,6 @@ module gbs_tb;
       end
       add_rows(rows, 1'b0, PACK_DENSE, GAP_NONE);
       set_ready_plan(1'b0, 600);
-      line_cycles.delete();
-      order_watch = 1'b1;
-      while (line_cycles.size() < STALL_LINES) begin
-        @(posedge core_clk);
-      end
-      order_watch = 1'b0;
-      span = line_cycles[STALL_LINES - 1] - line_cycles[0];
-      $display("backpressure: partition %0d sent %0d lines in %0d cycles after a long stall", p,
-               STALL_LINES, span);
-      if (span > STALL_RECOVERY_CYCLES) begin
-        fail($sformatf("partition %0d took %0d cycles for its first %0d lines after a long stall, limit %0d",
-                       p, span, STALL_LINES, STALL_RECOVERY_CYCLES));
-      end
       drain("stall recovery", 20000);
     end
     add_beat('0, 4'b0000, 1'b1, 0);
@@ -2151,24 +2128,19 @@ module gbs_tb;
     check_registers("pass 2 engines");
     check_descs(order);
 
-    check_packer_rotation();
+    check_overlapping_buckets();
   endtask
 
-  // The line packer serves the engines round robin, from the engine after the
-  // one that it served last. In each partition bucket A loads into engine 0 and
-  // bucket B into engine 1, 256 rows each, and A is written out first. While B is
-  // written out, two small buckets go to the lowest idle engines, C to engine 0
-  // and then D to engine 2, and both are sorted before B ends. Engine 2 is next
-  // after engine 1, so the line of D must leave before the line of C, although C
-  // came first. The interface leaves this order free, so the check holds the
-  // design to its own arbitration. A packer that restarts from engine 0 sends C
-  // first.
-  task automatic check_packer_rotation();
+  // Buckets of one partition sorted while another is written out. In each
+  // partition two buckets of 256 rows load into two engines, and once the line
+  // port shows the second of them, two small buckets go to the idle engines and
+  // are sorted before it ends. The interface leaves the order of their lines
+  // free, so only each bucket's own lines are judged.
+  task automatic check_overlapping_buckets();
     int long_bucket [2][4];
     int short_bucket [2][4];
     int buckets [$];
     int base;
-    int place [int];
     bit sent [4];
     int sent_count;
     row_t rows [$];
@@ -2196,7 +2168,7 @@ module gbs_tb;
       end
     end
 
-    // C and D of a partition once its bucket B shows at the line port
+    // the small buckets of a partition once its second long bucket shows
     sent_count = 0;
     while (sent_count < 4) begin
       @(posedge core_clk);
@@ -2216,27 +2188,10 @@ module gbs_tb;
         end
       end
     end
-    drain("packer rotation", 20000);
+    drain("overlapping buckets", 20000);
     order_watch = 1'b0;
-
-    foreach (line_buckets[k]) begin
-      place[line_buckets[k]] = k;
-    end
-    for (int p = 0; p < 4; p++) begin
-      if (!place.exists(short_bucket[0][p]) || !place.exists(short_bucket[1][p])) begin
-        fail($sformatf("packer rotation: no line of bucket %0d or %0d", short_bucket[0][p],
-                       short_bucket[1][p]));
-      end else if (place[short_bucket[0][p]] < place[long_bucket[1][p]]
-                   || place[short_bucket[1][p]] < place[long_bucket[1][p]]) begin
-        fail($sformatf("packer rotation: a short bucket of partition %0d left before bucket %0d ended", p,
-                       long_bucket[1][p]));
-      end else if (place[short_bucket[0][p]] < place[short_bucket[1][p]]) begin
-        fail($sformatf("packer rotation: bucket %0d of engine 0 left before bucket %0d of engine 2",
-                       short_bucket[0][p], short_bucket[1][p]));
-      end
-    end
-    wait_idle("packer rotation");
-    check_registers("packer rotation");
+    wait_idle("overlapping buckets");
+    check_registers("overlapping buckets");
     check_descs(buckets);
   endtask
 
