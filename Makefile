@@ -25,10 +25,7 @@ clean:
 SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= $(THREADS)
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
-# The top's mutant count moves between 24 and 26 of 30 with the time its
-# equivalence proofs get on the machine, so CI leaves it out and
-# signoff/pending lists it; the partition's stands at 28 of 30.
-CI_FUNCTION_TOP ?= lock,design,bench,coverage
+CI_FUNCTION_TOP ?= lock,design,bench,coverage,mutants
 CI_OUT        := $(BUILD)/signoff
 
 .PHONY: ci ci-function ci-flow ci-checks check-partition early-partition stage-checks equivalence-top
