@@ -171,6 +171,37 @@ foreach {kind pins cell} [list register $register_pins BUFx12f_ASAP7_75t_L gate 
   }
 }
 
+# Fabric clock taps
+# The fabric clock's free-running registers and its clock gates hang on taps
+# of their own beside its pin. The gated registers sit a clock gate and a
+# tree deeper, about 107 ps later, and port registers of both kinds face the
+# AHB-Lite budget, so the free-running ones are delayed to the gated ones'
+# arrival once the trees are built.
+set fab_clock_net [[$block findBTerm fab_clk] getNet]
+lassign [centre [[$block findBTerm fab_clk] getBBox]] fab_x fab_y
+set fab_sinks {}
+foreach iterm [$fab_clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend fab_sinks $iterm
+  }
+}
+set fab_root_net [add_clock_buffer clock_fab_root BUFx12f_ASAP7_75t_L $fab_x [expr {$fab_y - 2.0}] $fab_clock_net]
+set fab_register_net [add_clock_buffer clock_fab_registers BUFx12f_ASAP7_75t_L $fab_x [expr {$fab_y - 4.0}] \
+  $fab_root_net]
+set fab_gate_net [add_clock_buffer clock_fab_gates BUFx6f_ASAP7_75t_L [expr {$fab_x + 2.0}] [expr {$fab_y - 4.0}] \
+  $fab_root_net]
+set fab_gates {}
+foreach iterm $fab_sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend fab_gates $inst
+    connect_pin $iterm $fab_gate_net
+  } else {
+    connect_pin $iterm $fab_register_net
+  }
+}
+puts "timing: fabric clock taps drive [llength $fab_gates] clock gates and [llength [$fab_register_net getITerms]] pins"
+
 # Trunk buffers and taps stay as drawn.
 detailed_placement
 foreach inst [$block getInsts] {
@@ -189,7 +220,7 @@ foreach inst [$block getInsts] {
   }
 }
 set tree_nets [concat [dict values $register_taps] [dict values $gate_taps] $gated_nets \
-  [[$block findBTerm fab_clk] getNet]]
+  $fab_register_net $fab_gate_net]
 set tree_net_names [lmap net $tree_nets { $net getName }]
 # TREE_OPTIONS carries the router's own options of the tree builder, such as
 # its skew bound, from the tool layer.
@@ -476,6 +507,35 @@ for {set round 1} {$round <= 4} {incr round} {
     [tcl::mathfunc::min {*}[dict values $pin_arrivals]] $latest_pin $added]
   incr pads $added
   if {$added == 0} break
+  detailed_placement
+}
+
+# Fabric clock balance
+proc mean_arrival {sinks} {
+  set arrivals [lmap iterm $sinks { arrival [$iterm getInst] [[$iterm getMTerm] getName] }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set fab_gated_sinks {}
+foreach gate $fab_gates {
+  lappend fab_gated_sinks {*}[tree_below [[$gate findITerm GCLK] getNet]]
+}
+for {set round 1} {$round <= 6 && [llength $fab_gated_sinks]} {incr round} {
+  estimate_parasitics -placement
+  learn_pad_delays
+  set free_mean [mean_arrival [tree_below $fab_register_net]]
+  set gated_mean [mean_arrival $fab_gated_sinks]
+  set stages [stages_for fab_registers [expr {$gated_mean - $free_mean}]]
+  set tap_input [[$block findInst clock_fab_registers] findITerm A]
+  if {$stages > 0} {
+    add_pads fab_registers $tap_input $stages BUFx2_ASAP7_75t_L
+  } elseif {$stages < 0 && [dict exists $pad_names fab_registers]} {
+    set stages [expr {-min(-$stages, [llength [dict get $pad_names fab_registers]])}]
+    remove_pads fab_registers [expr {-$stages}]
+  }
+  puts [format "timing: fabric clock round %d, free-running %.1f ps, gated %.1f ps, %d delay buffers added or removed" \
+    $round $free_mean $gated_mean [expr {abs($stages)}]]
+  incr pads [expr {abs($stages)}]
+  if {$stages == 0} break
   detailed_placement
 }
 
