@@ -136,7 +136,7 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
     if {!$far} continue
     set pin [get_pins $name/[[$iterm getMTerm] getName]]
     if {[$iterm isOutputSignal]} {
-      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] \
+      set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$net getName]] \
         -location [list $channel_x $y] -buffer_name crossing -net_name crossing_net]
       set long_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
       hold_on_free_site [$block findInst [get_full_name $buffer]] $channel_x $y $channel_low $channel_high
