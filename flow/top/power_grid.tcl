@@ -28,10 +28,13 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions
 # Each partition's supply pins are its M5 straps. The top drops onto them from
-# its M8 straps and leaves M6 and M7 over the partition to the signals.
+# its M8 straps and leaves M6 and M7 over the partition to the signals. The
+# stacks take the cut pitch of V6's spacing rule and at most six rows, since
+# an M6 landing as tall as the 1.6 um M8 strap breaks M6's 640 nm limit on
+# vertical width.
 define_pdn_grid -macro -name partitions -cells {gbs_partition} -voltage_domains CORE \
   -halo $::env(TOP_MACRO_HALO)
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # SRAM macros
 # Their supply bars run on M4 across the macro, crossed by the top's M5 straps.
