@@ -160,6 +160,19 @@ from = ["u_ahb.u_regs.read_data"]
 to = ["u_ahb.u_slave.hrdata"]
 reason = "held for the handshake, taken on the synchronized acknowledge"
 
+# Lines are 64-byte aligned, so the six low bits of their address are 0.
+[[allow]]
+what = "constant_output"
+names = ["line_addr[0]", "line_addr[1]", "line_addr[2]", "line_addr[3]", "line_addr[4]", "line_addr[5]"]
+reason = "line addresses count 64-byte lines, so the byte address ends in six zero bits"
+
+# The slave treats every beat as a single access and ignores protection, and
+# HTRANS bit 0 only tells SEQ from NONSEQ, which start an access alike.
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite inputs that the slave has no use for: burst type, protection, and SEQ against NONSEQ"
+
 # A short run can't reach the saturation of the stray count.
 [[coverage.exclude]]
 module = "gbs_distributor"
