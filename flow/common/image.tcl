@@ -11,4 +11,5 @@ foreach macro {fakeram_256x64 fakeregfile_64x64} {
 read_def $::env(LAYOUT_DEF)
 
 # Supply wiring is left out so that the cells show.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -13,6 +13,7 @@ read_lef $::env(PARTITION_VIEWS)/gbs_partition.lef
 read_def $::env(LAYOUT_DEF)
 
 set wires [expr {[info exists ::env(IMAGE_WIRES)] ? "true" : "false"}]
-save_image -resolution 0.25 \
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution \
   -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
