@@ -520,23 +520,31 @@ parasitics.
      - record
    * - partition, clock pin to its sinks, mean
      - about 280 ps
-     - 262 to 268 ps
+     - 280 ps at the registers
      - ``runs/partition_routing.rst``
    * - top trunk to the partition clock pins
      - about 300 ps
-     - about 280 to 293 ps
-     - ``runs/top_routing.rst``
-   * - ``core_clk`` pin to every sink (58,383)
+     - 292 to 299 ps
+     - ``runs/top_routing.rst``, round 3
+   * - ``core_clk`` pin to every sink (58,387)
      - at most 640 ps
-     - 497 to 628 ps
-     - ``runs/top_routing.rst``
+     - 496 to 590 ps
+     - ``runs/top_routing.rst``, round 3
    * - skew over the same sinks
      - at most 120 ps
-     - 130.2 ps, open
-     - ``runs/top_routing.rst``
+     - 93.3 ps
+     - ``runs/top_routing.rst``, round 3
 
-The skew misses its limit. The partition's SRAM clock pins lead its registers by
-about 100 ps, which alone takes most of the 120 ps.
+The partition's SRAM clock pins lead its registers, so the partition alone
+spreads its sinks over 87 ps. The four partitions must therefore reach their
+clock pins within a few picoseconds of each other, and the top's tree trims an
+early one with a delay buffer.
+
+The fabric clock serves the AHB-Lite slave alone. Its free-running registers
+and its clock gates hang on two taps beside its pin, and the free-running tap
+is delayed to the mean arrival of the gated registers (about 160 ps at SS), so
+that the port registers of both kinds stay within the port skew limit of 5% of
+the fabric period.
 
 Floorplan
 =========
@@ -626,17 +634,24 @@ holds, and the middle tile keeps at least 36 um between its two RAMs. Macros
 stand upright with their pin edges facing the logic, and every pin edge keeps
 room for about five hold buffers per input, because the macros need about 50 ps
 of hold at every corner. The control, clock and scan pins are on the south edge,
-which faces the top's horizontal channel once the lower copies are mirrored. The
+which faces the top's horizontal channel once the lower copies are mirrored. All
+22 share the gap of the middle engine tile, 1.44 um apart and clear of the M5
+straps, so that the top's router has room to land on each of them from M6. The
 partition is drawn macro by macro in the floorplan script, which finds the
 macros by query, and the outline follows from that drawing.
 
 Top outline
 -----------
 
-The partitions stand in a 2 x 2 grid with channels of 12 um. The lower two are
-mirrored about the x axis, so every partition keeps its row input on the west
-edge, its line output on the east edge and its control and clock pins on the edge
-that faces the horizontal channel. The as-built figures are from
+The partitions stand in a 2 x 2 grid with channels of at most 12 um. The lower
+two are mirrored about the x axis, so every partition keeps its row input on the
+west edge, its line output on the east edge and its control and clock pins on the
+edge that faces the horizontal channel. Every partition origin sits on the 48 nm
+pitch of M4 and M5, so the pins of both orientations are on the top's tracks. The
+channel-facing pins are only 84 nm deep, and an M6 track must run 30 to 54 nm
+inside the partition's edge for the router's via to land within them, so the
+lower pair is moved up by whole M4 pitches until it does (0.144 um, which leaves
+11.83 um between the rows). The as-built figures are from
 ``runs/top_routing.rst``.
 
 .. list-table::
@@ -653,8 +668,8 @@ that faces the horizontal channel. The as-built figures are from
        east strip 64.6 um
    * - height
      - about 256 um, partition 122 + channel 12 + partition 122 = 256 um
-     - 274.3 um, two partitions of 126.09, channel 11.98 and a 5 um pin margin
-       at the north and south edges, rounded up to whole rows
+     - 274.3 um, two partitions of 126.09, channel 11.83 and pin margins of
+       about 5 um at the north and south edges, rounded up to whole rows
    * - shape
      - 2:1
      - 1.90:1
@@ -670,7 +685,7 @@ that faces the horizontal channel. The as-built figures are from
    * - channels
      - at most 12 um, with the AHB-Lite slave and the synchronizers at the
        north end of the vertical channel, under their pins
-     - 12.0 um between the columns, 11.98 um between the rows
+     - 12.0 um between the columns, 11.83 um between the rows
 
 Each FIFO is a row of four banks across the four columns, level with its
 partition's half. The east strip is the tighter one. Its area is 30 x 256 =
@@ -694,7 +709,7 @@ in CI holds each strip to at most 62% on the placed top.
    * - top west
      - 263
      - ``row_*``
-   * - top east
+   * - top east, middle 100 um
      - 562
      - ``line_*``
    * - top north, centred
@@ -720,6 +735,14 @@ The partitions route and strap on M1 to M5. The top routes its signals on M1 to
 M7, and the rows for partitions 1 and 3 and the lines from partitions 0 and 2
 cross the neighbouring partition on M6 and M7, which the partitions leave free. M8
 and M9 carry power only.
+
+Each crossing net gets a strong repeater in the vertical channel beside its
+partition pin, and each line of partitions 0 and 2 a second one at the east
+strip's edge level with it, so the wire over the partition is a straight run of
+about 200 um between two buffers. Repair leaves these nets alone. The line pins
+take the middle 100 um of the east edge, between the bands where the north and
+south partitions' lines enter the strip, so the merge that joins the four lanes
+stays in one piece beside them.
 
 Power grid
 ==========
@@ -842,6 +865,17 @@ a partition at 24. ``ENGINES`` therefore stays at 3. The sign-off run fits about
 above about 105,000 synthesized cells cannot be signed off here. Only in that
 case may ``ENGINES`` go below its range.
 
-As placed, the four partitions and the top come to about 230,000 instances
-before the clock trees and filler, below the 280,000 of the plan
-(``runs/trial_synthesis.rst``). Nothing is added to reach the estimate.
+As placed, the four partitions and the top come to 242,996 instances before the
+clock trees and repair, and to 265,443 once routed (fillers, taps and decaps left
+out), within 10% of the 280,000 of the plan (``make counts`` on the layouts of
+``runs/top_routing.rst``, round 3). Nothing is added to reach the estimate.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 6da6d51. From there on an RTL change needs a reason
+from a report, a review or a failing test, which its commit message names. The
+last changes before the freeze were the port reset synchronizers of the row
+ingress and the line merge (cb517e5, design review R6) and the reset
+qualification of the assertions (a90689d and 6da6d51), which gate-level
+simulation called for and which leave every netlist as it was.

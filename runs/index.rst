@@ -112,3 +112,39 @@ record says what was read and decided.
      - 0
      - 181
      - -
+   * - top_routing round 2
+     - top, fa4e6b3
+     - final
+     - +22.1
+     - 0
+     - +9.2
+     - 0
+     - 180
+     - -
+   * - partition_routing pins
+     - partition, 009884e
+     - final, signed timing
+     - +77.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 8,330
+   * - top_routing round 3
+     - top, 7ff92c1
+     - final
+     - +33.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - -
+   * - top_routing round 4
+     - top, 3349168
+     - final, whole sign-off
+     - +28.3 (sign-off)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 9,453

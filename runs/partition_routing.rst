@@ -86,3 +86,35 @@ A fourth run kept the pins, rows and clock changes and the stock grid. It
 ended with 96 router violations. Neither change was kept: the partition
 stays at the flow of commit 894dfa5, its drop stays listed at 1.063%, and the
 top's 181 violations at the partition pins stay open.
+
+Channel pins in the middle gap, and the whole sign-off run
+----------------------------------------------------------
+
+Run at commit 009884e, eight threads. The 22 control, clock and scan pins
+moved from two gaps at four M5 tracks apart to the middle tile's gap, 1.44 um
+apart and clear of the M5 straps, for the top's router (``top_routing.rst``,
+round 3). Nothing else changed. The partition placed at +76.6 ps, +51.7 ps
+after the tree and +71.9 ps routed at SS (flow), with no router violation.
+
+``signoff run signoff/gbs_partition.toml --record`` on this layout at commit
+9adba0d ended ``SIGNOFF OPEN``: 26 checks passed and ``ir`` stayed open on its
+pending row. The run wrote the partition's rows of ``runs/signoff.csv``. An
+earlier whole run at a9c2c98 had passed the DRC deck with its old pending row
+still in place, and that row went.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          (52 of the die's 260 windows; 0 violations)
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      28 of 30, 20 of 20 in control logic
+   OPEN  ir           drop/VDD 1.034 %, drop/VSS 1.020 % (at most 1)
+   figures: setup_slack_ns=0.0773 hold_slack_ns=0.0074 power_mw=166.8
+            macro_power_mw=156.6 clock_latency_ns=0.279 clock_skew_ns=0.041
+
+The drop is worst on a short row piece at the north edge between two bucket
+bank pairs (the register file's own pins read 1.02%), fed only through the
+M5 straps that cross the banks. The gates of gate-level simulation passed
+once the RTL assertions waited for reset (commits a90689d and 6da6d51).

@@ -99,3 +99,133 @@ overflowed global routing (up to 151% of the tracks at (489, 139) um, where
 the merge packed); with the regions over the full strip width the
 legalizer could not place 10,087 cells, and padding the merge's cells left no
 room at all. Neither was kept.
+
+Round 3: far repeaters, line pins, channel pins on track
+--------------------------------------------------------
+
+Run at commit 7ff92c1 (flow) with the partition rebuilt by the same commit,
+eight threads. Four causes read from round 2's reports were fixed together.
+
+* Slew. The 2,049 failing pins were the skid entry inputs of lanes 0 and 2.
+  Each line bit of the west partitions ended its wire across the east
+  partition on its four skid entries, wherever placement had put them in the
+  strip (one net read 443 um, from the channel at y = 13 um to entries at
+  y = 214 um). Every output crossing now gets a second repeater held at the
+  strip's edge beside the crossing, and the channel repeater is a BUFx12f.
+* Merge timing. With the entries drawn to the far repeaters, the line pins
+  spread over the whole east edge and pulled the merge queue with them; the
+  queue's select tree from ``u_merge.s2_valid`` grew to 12 buffers and the
+  routed top missed by 42.9 ps. The line pins now take the middle 100 um of
+  the edge (``TOP_LINE_PIN_SPAN``), between the bands where the lines enter.
+* Router violations. The partition's 22 channel-facing pins stood four M5
+  tracks apart in two gaps. They now share the middle tile's gap, 1.44 um
+  apart, which left 50 violations, 44 of them M5 shorts at the pins of the
+  mirrored pair only. Those pins ended 24 nm past their nearest M6 track, so
+  a via's M5 enclosure reached 3 nm outside the partition. The lower pair now
+  moves up by 0.144 um (three M4 pitches) so that a track runs 40 nm inside
+  its edge, and the channel between the rows is 11.83 um.
+* Skew. The partitions' own spread fell from 101.6 to 87.1 ps with the new
+  clock pin place, and a trim step holds the four partition arrivals within
+  half a delay buffer of each other (it added none in this layout).
+
+==================== ========= ========= ========= ========= ========
+stage                WNS (ps)  TNS (ps)  hold (ps) overflow  DRC
+==================== ========= ========= ========= ========= ========
+placed               +72.7     0         -         -         -
+after the tree       +4.4      0         +10.0     -         -
+global route         +17.6     0         +10.0     0         -
+routed, extracted    +33.7     0         +8.1      -         0
+==================== ========= ========= ========= ========= ========
+
+The flow's final report lists no slew, capacitance or fanout violation.
+``make clock-top`` (``scripts/clock_insertion.tcl``) timed every sink flat
+at SS:
+
+=============== ======= ============== ============= =========
+sinks           count   earliest (ps)  latest (ps)   skew (ps)
+=============== ======= ============== ============= =========
+top             12,239  504.6          562.3         57.7
+partitions 0, 2 11,537  502.3          589.5         87.1
+partitions 1, 3 11,537  496.1          584.6         87.1
+all             58,387  496.1          589.5         93.3
+=============== ======= ============== ============= =========
+
+The layouts between round 2 and this run, built from the same scripts as
+each fix went in, read as follows. The channel repeater became a BUFx12f in
+the third row.
+
+=============================== ========== ======== =========== =========
+layout                          routed WNS DRC      slew (flow) skew (ps)
+=============================== ========== ======== =========== =========
+round 2                         +22.1      180      1,719       123.6
+far repeaters, spread pins      -42.9      50       16          105.6 (CTS)
+line pins in the middle         +24.2      46       not read    146.4 (CTS)
+lower pair on track (this run)  +33.7      0        0           93.3
+=============================== ========== ======== =========== =========
+
+The middle layout's clock balance target came from a late gated group, which
+pushed the partitions' taps later and widened the tree; the track fix moved
+the placement enough that the balance settled again. That sensitivity of the
+balance target is not fixed and is worth watching in later layouts.
+
+Round 4: fabric clock taps, stronger crossings, via stacks onto the partitions
+------------------------------------------------------------------------------
+
+The first whole ``signoff run signoff/gbs_top.toml`` (on round 3's layout)
+failed four checks besides the IR drop:
+
+.. code-block:: text
+
+   FAIL  structure  6 constant outputs (line_addr[5:0]), 8 unread inputs (HBURST, HPROT, HTRANS[0])
+   FAIL  clocks     port_skew/func/SS/fab_clk: 0.0685 ns (at most 0.0667)
+   FAIL  drc        rule/M6.W.2: 320, rule/V6.S.1-2-3: 19636 (297 of 1,484 windows)
+   FAIL  levels     gbs_partition: its last whole run said FAIL
+
+The structure findings are the design's intent and are now allowed with
+their reasons. The fabric clock's free-running registers hung near its pin
+at about 55 ps and its gated ones at about 160 ps, so the free-running
+registers now have a tap of their own, delayed to the gated ones' mean. The
+DRC markers all came from the M5 to M8 via stacks onto the partitions'
+straps: V6 cuts 34 nm apart and M6 landings 1.6 um tall. The stacks now take
+a 78 nm cut pitch and at most six rows. With the fabric clock's buffers in,
+three far-repeater inputs read up to 0.334 ns of slew at SS, so the channel
+repeater of each output crossing became a BUFx16f. The ``levels`` finding
+went once the partition's own whole run ended OPEN on its IR row alone.
+
+Run at commit 3349168 (flow), eight threads:
+
+==================== ========= ========= ========= ========= ========
+stage                WNS (ps)  TNS (ps)  hold (ps) overflow  DRC
+==================== ========= ========= ========= ========= ========
+placed               +46.1     0         -         -         -
+after the tree       -3.4      -3.4      +10.0     -         -
+global route         +23.4     0         +9.9      0         -
+routed, extracted    +33.1     0         +7.2      -         0
+==================== ========= ========= ========= ========= ========
+
+``make clock-top`` read insertion 495.2 to 594.4 ps and skew 99.3 ps over
+all 58,387 sinks. The tree stage misses by 3.4 ps on placement parasitics and
+is listed in ``signoff/pending``; global route and the routed layout meet
+setup.
+
+``signoff run signoff/gbs_top.toml --record`` on this layout (commit 7cf0f7e,
+with the structure allowances) ended as follows:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7     PASS  clocks       16 of 16
+   PASS  slack        48 of 48   PASS  electrical   13 of 13
+   PASS  routing       6 of 6    PASS  drc (297 of 1,484 windows)
+   PASS  lvs           7 of 7    PASS  gatesim      24 of 24
+   FAIL  mutants      25 of 30 (proofs killed for lack of memory)
+   OPEN  ir           drop/VDD 15.38 %, drop/VSS 15.58 % (at most 2)
+   OPEN  levels       gbs_partition's whole run is OPEN
+   figures: setup_slack_ns=0.0283 hold_slack_ns=0.0078 port_skew_ns=0.0414
+            power_mw=812.8 macro_power_mw=804.1 router_violations=0
+
+The IR drop rose from 13.4% to 15.4% with the via stacks cut to six rows.
+Its worst nodes are the four partitions, whose 166.8 mW each the analysis
+takes as one load at one node, and the west strip's register files at 10.5 to
+12.7%. The mutant check ran out of memory in its equivalence proofs while the
+DRC deck ran beside it, so two mutants that the proofs replace in a run of
+its own stayed survivors; run alone, the check caught 27 of 30.
