@@ -58,13 +58,11 @@ proc worst_path {delay args} {
 # SDC count from the mean clock arrival of all registers loaded, which here
 # takes in the partitions' own registers, about 20 ps later than the top's,
 # so port paths are reported but judged by the top's sign-off.
-set register_pins [all_registers -clock_pins]
-set register_data [all_registers -data_pins]
 set classes [list \
   all {} \
-  registers [list -from $register_pins -to $register_data] \
-  ports [list -from [all_inputs -no_clocks]] \
-  ports [list -to [all_outputs]] \
+  registers [list -from [concat {*}[dict values $starts]] -to [concat {*}[dict values $ends]]] \
+  inputs [list -from [all_inputs -no_clocks]] \
+  outputs [list -to [all_outputs]] \
   top [list -from [concat [dict get $starts top] [all_inputs -no_clocks]] -to [concat [dict get $ends top] [all_outputs]]] \
   partitions [list -from [dict get $starts partitions] -to [dict get $ends partitions]] \
   boundary [list -through $boundary]]

@@ -529,7 +529,7 @@ for {set round 1} {$round <= 6 && [llength $fab_gated_sinks]} {incr round} {
   if {$stages > 0} {
     add_pads fab_registers $tap_input $stages BUFx2_ASAP7_75t_L
   } elseif {$stages < 0 && [dict exists $pad_names fab_registers]} {
-    set stages [expr {-min(-$stages, [llength [dict get $pad_names fab_registers]])}]
+    set stages [expr {max($stages, -[llength [dict get $pad_names fab_registers]])}]
     remove_pads fab_registers [expr {-$stages}]
   }
   puts [format "timing: fabric clock round %d, free-running %.1f ps, gated %.1f ps, %d delay buffers added or removed" \
