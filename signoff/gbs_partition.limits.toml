@@ -25,5 +25,13 @@ top_layer = "M5"
 top_supply_layer = "M5"
 
 [power]
+# The specification states its targets at SS, 0.63 V, 100 C, the IR drop among them.
+mode = "func"
+corner = "SS"
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline, fixed at RTL freeze: the outline of 191.8 x 126.1 um that 62% utilization gives, with 2% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 24700

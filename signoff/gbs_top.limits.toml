@@ -62,6 +62,9 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+# The specification states its targets at SS, 0.63 V, 100 C, the IR drop among them.
+mode = "func"
+corner = "SS"
 macro_mw.fakeram_256x64 = 2.5
 macro_mw.fakeregfile_64x64 = 1.5
 
@@ -74,3 +77,8 @@ min = 3.8
 [[goal]]
 figure = "bench_pass2_bucket_cycles"
 max = 1600
+
+# Outline, fixed at RTL freeze: the routed outline of 522.3 x 274.3 um, four partitions at 62% utilization, 12 um channels and the two strips, with 2% allowance
+[[goal]]
+figure = "die_area_um2"
+max = 146000
