@@ -2,6 +2,7 @@
   "top": "gbs_top",
   "files": [
     "rtl/gbs_pkg.sv",
+    "rtl/cells/gbs_check_enable.sv",
     "rtl/cells/gbs_clock_gate.sv",
     "rtl/cells/gbs_reset_sync.sv",
     "rtl/cells/gbs_sync2.sv",

@@ -223,3 +223,104 @@ resolutions follow.
        waits for a cycle with no merge update of its macro in flight and blocks
        new merge reads of that macro until it completes.
      - ``+test=desc``, ``+test=ahb``
+
+Memory clock review
+===================
+
+Gating every macro clock per access (``spec.rst``, Memory clocks) changes the
+clocking plan, so the changed plan was reviewed against the requirements before
+its RTL, with cases worked through the RTL, the cell and macro Liberty and the
+clock tree scripts. Timing figures in the failing cases are estimates from the
+Liberty tables and from static timing of the layouts before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The wrapper's gate (ICGx1) drives a 25 fF macro clock pin directly. Its
+       slew there is 220 to 246 ps at TT, four times sign-off's 60 ps at a
+       clock pin, and 357 to 399 ps at SS, past the macro's own table.
+     - serious
+     - Each gate drives its macro pin through a BUFx12f beside the pin edge.
+     - ``flow/partition/cts.tcl`` and ``flow/top/cts.tcl``, sign-off
+       ``clocks`` and ``electrical`` at both levels
+   * - M2
+     - With the gate hung where the macro buffer hung before, the gate's delay
+       comes on top: the tail loop loses about 180 ps and the bucket bank data
+       hold about 175 ps, and insertion reaches 600 to 790 ps.
+     - serious
+     - In the partition the gate hangs one tree level higher than the macro
+       buffer did. At the top each gate is trimmed to the registers' arrival
+       like any other group.
+     - sign-off ``slack`` and ``clocks``, ``make clock-top``
+   * - M3
+     - The clock tree scripts of both levels took the macro clock pins off
+       their nets. With the gates in, the partition's script finds no leaf
+       buffer below the gate's output and stops, and the top's finds no SRAM
+       and leaves 34 gates as ordinary gate groups.
+     - serious
+     - Both scripts now take the macro gates off the clock before the tree is
+       built and hang them on the register tree after it.
+     - the flow at both levels in CI
+   * - M4
+     - The plan said the bench models keep driving unknown data when a port is
+       not read. Once the clock is gated, the models see no edge without an
+       access and hold their last word, so a use of stale read data would no
+       longer show.
+     - moderate
+     - The text is corrected, and the tail pipeline and the bucket buffer
+       assert that bank data is taken only in the cycle after its read.
+     - bench runs (assertions ``a_bank0_data_read``, ``a_bank1_data_read``,
+       ``a_gather_after_read``)
+   * - M5
+     - Mutants of the hold-register selects (tail stage 2, engine hold) can no
+       longer be caught by unknown data during a stall, because the held word
+       equals the hold register.
+     - moderate
+     - The assertions of M4 catch the tail's. The engine's ``read_pending`` is
+       the registered read itself, so an assertion there would repeat the
+       register, and a survivor of that select is listed with the mutant
+       results.
+     - sign-off ``mutants``
+   * - M6
+     - The plan's power figure was wrong: 1.345 pJ on both edges is 3.1 mW a
+       pin at 1.15 GHz, not 6 mW.
+     - minor
+     - Corrected in ``spec.rst``. The power before and after is recorded from
+       sign-off's power check in ``runs/memory_clock_gating.rst``.
+     - ``runs/memory_clock_gating.rst``
+   * - M7
+     - The engine memories already sit behind the engine's idle gate, so their
+       own gates save nothing in pass 1 and about 1.1 mW a busy engine in
+       pass 2, with a second gate in series on their clock path.
+     - minor
+     - Kept, so that every macro is gated the same way in its wrapper. The
+       engine gate's output net feeds the memory gate, and the partition's
+       routed timing shows the added stage (``runs/memory_clock_gating.rst``).
+     - sign-off ``slack``
+   * - M8
+     - No check sees a gate that never closes: the bench, equivalence and the
+       fixed IR figures all pass a gate whose enable is stuck high.
+     - minor
+     - Each wrapper asserts that no clock edge reaches its macro in a cycle
+       without an access, outside scan.
+     - bench runs (assertions ``a_read_gate``, ``a_write_gate``,
+       ``a_access_gate``)
+   * - M9
+     - The plan said the gate's setup check replaces the macro's enable setup.
+       The macro's enable pins stay connected and keep their own checks.
+     - minor
+     - Reworded: the gate adds a tighter check.
+     - ``spec.rst``
+
+The review also worked through and found sound the sources of every gate
+enable (core-clock registers, never a macro output or an input port), glitches
+on an enable while the clock is high (the latch is closed), every use of read
+data in the RTL (each in the cycle after a read), scan shift and capture, both
+resets, and the two-port collision rule.

@@ -285,9 +285,11 @@ bypass registers included. Every macro read and write enable is gated by the
 advance, so a held row issues no second read and writes nothing. A held row's read
 data is kept in a hold register from the first stall cycle, because the design
 never relies on a macro keeping its output while it is not read. The same rule
-holds for the FIFO banks, the engines' buffers and the descriptor read. The macro
-models drive unknown data in that case, so any such reliance shows in a bench
-run.
+holds for the FIFO banks, the engines' buffers and the descriptor read. Since
+the macro clocks are gated per access, a macro that is not read keeps its last
+word, and so do the behavioural models, so the tail pipeline and the bucket
+buffer assert in every run that bank data is taken only in the cycle after its
+read.
 
 Flush
 -----
@@ -390,6 +392,68 @@ Liberty's pin names, because the kit's register-file model has other ports. The
 models drive unknown data whenever the output is not defined. Macro timing comes
 from a typical view only, so sign-off derates it by 10%, and every figure on a
 path through a macro is an estimate.
+
+Memory clocks
+-------------
+
+Every macro clock pin is gated per access. The macro's Liberty charges 1.345 pJ
+on each edge of a clock pin, both edges, whether or not the port is used. That
+is 3.1 mW a pin at 1.15 GHz, 6.2 mW for a two-port macro, while a bucket bank
+sees about one access in sixteen cycles. The wrappers therefore clock each port
+through its own clock gate (``gbs_clock_gate``, a latch-based integrated clock
+gate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - wrapper
+     - macro pin
+     - gate enable
+     - test enable
+   * - ``gbs_rf64x64``
+     - ``wclk``
+     - ``wr_en``
+     - ``scan_en``
+   * - ``gbs_rf64x64``
+     - ``rclk``
+     - ``rd_en``
+     - ``scan_en``
+   * - ``gbs_ram256x64``
+     - ``clk``
+     - ``en``
+     - ``scan_en``
+
+The enable is the same signal that drives the macro's own enable pin, which
+stays connected and keeps its own setup and hold checks. Every enable is logic
+of core-clock registers that settles within the cycle which ends at the gated
+edge, and none comes from a macro output or an input port. The gate's latch is
+open while the clock is low, so the enable adds a setup check against the
+gate's clock pin, tighter than the macro's by the gate's clock-to-output delay.
+The engine memories already sit behind the engine's idle gate, so in pass 1
+their own gates change nothing and in pass 2 they save the cycles without an
+access.
+
+A port that is not accessed sees no edge, so its read data holds the last word
+read. The design takes read data only in the cycle after a read of that port
+(see `Stalls and hold registers`_). The behavioural models hold the word too,
+so assertions at the tail pipeline's bank select and the bucket buffer's gather
+check that rule in every run, and an assertion in each wrapper checks that no
+edge reaches a macro in a cycle without an access outside scan. During scan
+shift ``scan_en`` opens every gate, so the macros are clocked as before. Reset
+needs nothing of its own, because the enables are low from the first reset
+edge, and every macro is on ``core_clk``, so a fabric reset alone leaves them
+alone.
+
+A gate drives a macro pin of about 25 fF badly (a slew of over 200 ps at TT for
+the smallest gate, against sign-off's 60 ps at a clock pin), so each gate
+drives its pin through a BUFx12f. Gate and buffer stand just outside the
+macro's pin edge. In the partition the gate hangs on the register tree one
+level higher than the macro buffer did before, so that the macro's clock
+arrives about as before. At the top each gate hangs on a register tree net
+about 85 ps ahead of the target and is then trimmed to the registers' arrival
+like any other group, so the macros' insertion delay stays inside the
+specification's 640 ps and their skew to the registers inside 120 ps.
 
 Rebanked memories
 -----------------

@@ -128,6 +128,7 @@ module gbs_partition #(
   gbs_tail_pipeline u_tail (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .pass2          (pass2),
     .head_valid     (head_valid),
     .head_row       (head_row),
@@ -153,6 +154,7 @@ module gbs_partition #(
   gbs_bucket_buffer u_buffer (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .write          (evict_write || pack_write),
     .write_slot     (pack_write ? pack_slot : evict_slot),
     .write_location (pack_write ? pack_location : evict_bucket),

@@ -9,6 +9,7 @@
 module gbs_bucket_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // slot write
   input  logic         write,
@@ -90,19 +91,16 @@ module gbs_bucket_buffer (
                                     | ({64{gather_take[slot][1]}} & bank_data[slot][1]);
   end
 
-  // slot banks
-  // The checks wait until rst_n has been low at four edges in a row, because
-  // the simulator may start from any state, and a reset that comes through
-  // pipeline registers can first show short false lows. The actions only
-  // feed the checks, so synthesis drops them.
-  bit checks_on = 1'b0;
-  int reset_low = 0;
-  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
-    else begin
-      reset_low++;
-      if (reset_low >= 4) checks_on = 1'b1;
-    end
+  // assertion enable
+  bit checks_on;
 
+  gbs_check_enable u_check_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on)
+  );
+
+  // slot banks
   for (genvar slot = 0; slot < 8; slot++) begin : g_slot
     for (genvar half = 0; half < 2; half++) begin : g_half
       assign bank_read[slot][half] = read_valid && read_keep[slot] && (read_location[0] == 1'(half));
@@ -110,6 +108,7 @@ module gbs_bucket_buffer (
 
       gbs_rf64x64 u_bank (
         .clk     (clk),
+        .test_en (scan_en),
         .rd_en   (bank_read[slot][half]),
         .rd_addr (read_location[6:1]),
         .rd_data (bank_data[slot][half]),
@@ -117,6 +116,10 @@ module gbs_bucket_buffer (
         .wr_addr (write_location[6:1]),
         .wr_data (write_row)
       );
+
+      // The gather takes a bank's data only in the cycle after its read.
+      a_gather_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+        gather_take[slot][half] |-> $past(bank_read[slot][half]));
 
       // A write and a read of one word in one cycle give unknown read data.
       a_no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)

@@ -110,17 +110,14 @@ module gbs_row_input (
 
   assign busy = port_valid || !skid_clear;
 
-  // The checks wait until rst_n has been low at four edges in a row, because
-  // the simulator may start from any state, and a reset that comes through
-  // pipeline registers can first show short false lows. The actions only
-  // feed the checks, so synthesis drops them.
-  bit checks_on = 1'b0;
-  int reset_low = 0;
-  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
-    else begin
-      reset_low++;
-      if (reset_low >= 4) checks_on = 1'b1;
-    end
+  // assertion enable
+  bit checks_on;
+
+  gbs_check_enable u_check_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on)
+  );
 
   // checks
   a_skid_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)

@@ -381,21 +381,23 @@ module gbs_sort_engine (
   assign pong_address = pong_we ? write_address : read_pointer[7:0];
 
   gbs_ram256x64 u_ping (
-    .clk   (gated_clk),
-    .en    (ping_en),
-    .we    (ping_we),
-    .addr  (ping_address),
-    .wdata (write_row),
-    .rdata (ping_rdata)
+    .clk     (gated_clk),
+    .test_en (scan_en),
+    .en      (ping_en),
+    .we      (ping_we),
+    .addr    (ping_address),
+    .wdata   (write_row),
+    .rdata   (ping_rdata)
   );
 
   gbs_ram256x64 u_pong (
-    .clk   (gated_clk),
-    .en    (pong_en),
-    .we    (pong_we),
-    .addr  (pong_address),
-    .wdata (write_row),
-    .rdata (pong_rdata)
+    .clk     (gated_clk),
+    .test_en (scan_en),
+    .en      (pong_en),
+    .we      (pong_we),
+    .addr    (pong_address),
+    .wdata   (write_row),
+    .rdata   (pong_rdata)
   );
 
   // read data, held from the first stall cycle because the buffer output is lost when not read
@@ -484,17 +486,14 @@ module gbs_sort_engine (
     end
   end
 
-  // The checks wait until rst_n has been low at four edges in a row, because
-  // the simulator may start from any state, and a reset that comes through
-  // pipeline registers can first show short false lows. The actions only
-  // feed the checks, so synthesis drops them.
-  bit checks_on = 1'b0;
-  int reset_low = 0;
-  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
-    else begin
-      reset_low++;
-      if (reset_low >= 4) checks_on = 1'b1;
-    end
+  // assertion enable
+  bit checks_on;
+
+  gbs_check_enable u_check_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on)
+  );
 
   // checks
   load_into_busy_engine: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)

@@ -11,6 +11,7 @@
 module gbs_tail_pipeline (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pass2,
 
   // input head
@@ -349,6 +350,7 @@ module gbs_tail_pipeline (
   for (genvar bank = 0; bank < 2; bank++) begin : g_tail
     gbs_rf64x64 u_tail_bank (
       .clk     (clk),
+      .test_en (scan_en),
       .rd_en   (tail_read[bank]),
       .rd_addr (stage1_bucket[6:1]),
       .rd_data (tail_data[bank]),
@@ -360,17 +362,14 @@ module gbs_tail_pipeline (
 
   assign busy = flush_active || stage1_valid || stage2_valid || stage3_valid;
 
-  // The checks wait until rst_n has been low at four edges in a row, because
-  // the simulator may start from any state, and a reset that comes through
-  // pipeline registers can first show short false lows. The actions only
-  // feed the checks, so synthesis drops them.
-  bit checks_on = 1'b0;
-  int reset_low = 0;
-  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
-    else begin
-      reset_low++;
-      if (reset_low >= 4) checks_on = 1'b1;
-    end
+  // assertion enable
+  bit checks_on;
+
+  gbs_check_enable u_check_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on)
+  );
 
   // checks
 
@@ -380,6 +379,13 @@ module gbs_tail_pipeline (
   a_tail_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
     $past(take_row && head_from_port, 3) && $past(advance, 2) && $past(advance, 1) && advance
     |-> (|tail_write) && (stage3_key == $past(head_row[63:32], 3)));
+
+  // Bank data is taken only in the cycle after its read, because a bank
+  // that is not read keeps its clock off and holds its last word.
+  a_bank0_data_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    stage2_take_bank0 |-> $past(tail_read[0]));
+  a_bank1_data_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+    stage2_take_bank1 |-> $past(tail_read[1]));
 
   // A stall holds every stage and the bypass registers, and issues no access.
   a_stall_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)

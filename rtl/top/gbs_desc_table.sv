@@ -120,12 +120,13 @@ module gbs_desc_table (
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     gbs_ram256x64 u_table (
-      .clk   (clk),
-      .en    (macro_en[m]),
-      .we    (macro_we[m]),
-      .addr  (macro_addr[m]),
-      .wdata (macro_wdata[m]),
-      .rdata (macro_rdata[m])
+      .clk     (clk),
+      .test_en (scan_en),
+      .en      (macro_en[m]),
+      .we      (macro_we[m]),
+      .addr    (macro_addr[m]),
+      .wdata   (macro_wdata[m]),
+      .rdata   (macro_rdata[m])
     );
   end
 
@@ -164,17 +165,14 @@ module gbs_desc_table (
     desc_rdata <= macro_rdata[done_macro];
   end
 
-  // The checks wait until rst_n has been low at four edges in a row, because
-  // the simulator may start from any state, and a reset that comes through
-  // pipeline registers can first show short false lows. The actions only
-  // feed the checks, so synthesis drops them.
-  bit checks_on = 1'b0;
-  int reset_low = 0;
-  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
-    else begin
-      reset_low++;
-      if (reset_low >= 4) checks_on = 1'b1;
-    end
+  // assertion enable
+  bit checks_on;
+
+  gbs_check_enable u_check_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on)
+  );
 
   // one access a cycle on each macro, and the write address selected
   for (genvar m = 0; m < 2; m++) begin : g_check

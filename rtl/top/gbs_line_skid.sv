@@ -103,17 +103,14 @@ module gbs_line_skid (
 
   assign busy = (count != 3'd0) | out_valid;
 
-  // The checks wait until rst_n has been low at four edges in a row, because
-  // the simulator may start from any state, and a reset that comes through
-  // pipeline registers can first show short false lows. The actions only
-  // feed the checks, so synthesis drops them.
-  bit checks_on = 1'b0;
-  int reset_low = 0;
-  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
-    else begin
-      reset_low++;
-      if (reset_low >= 4) checks_on = 1'b1;
-    end
+  // assertion enable
+  bit checks_on;
+
+  gbs_check_enable u_check_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on)
+  );
 
   // lines arrive only into free entries
   property no_overflow;

@@ -104,6 +104,7 @@ module gbs_row_fifo #(
   for (genvar j = 0; j < BANKS; j++) begin : g_bank
     gbs_rf64x64 u_bank (
       .clk     (clk),
+      .test_en (scan_en),
       .rd_en   (bank_read[j]),
       .rd_addr (rd_ptr[7:2]),
       .rd_data (bank_rd_data[j]),
@@ -175,17 +176,14 @@ module gbs_row_fifo #(
 
   assign busy = (used != 9'd0) | read_q | in_valid;
 
-  // The checks wait until rst_n has been low at four edges in a row, because
-  // the simulator may start from any state, and a reset that comes through
-  // pipeline registers can first show short false lows. The actions only
-  // feed the checks, so synthesis drops them.
-  bit checks_on = 1'b0;
-  int reset_low = 0;
-  assert property (@(posedge clk) rst_n !== 1'b0) reset_low = 0;
-    else begin
-      reset_low++;
-      if (reset_low >= 4) checks_on = 1'b1;
-    end
+  // assertion enable
+  bit checks_on;
+
+  gbs_check_enable u_check_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_on (checks_on)
+  );
 
   // the ready reservation keeps every write inside the FIFO
   property no_overflow;
