@@ -9,22 +9,30 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Macro clock pins
-# The tree builder would give the macros a tree of their own, whose arrival
-# differs from the registers' by a large margin. Their clock pins leave the
-# clock nets for the build and join the register tree next to them after it.
-set macro_clock_pins [dict create]
+# Macro clock gates
+# Each macro port is clocked through a clock gate of its own in the memory
+# wrappers. The tree builder would give the gates a tree of their own, whose
+# arrival differs from the registers' by a large margin, so their clock pins
+# leave the clock nets for the build and join the register tree next to the
+# macro after it.
+set macro_gates [dict create]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} continue
-    dict lappend macro_clock_pins [$inst getName] [list $iterm [$net getName]]
-    $iterm disconnect
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set macro ""
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro [$iterm getInst]
+      set macro_pin $iterm
+    }
   }
+  if {$macro eq ""} continue
+  set clock_pin [$inst findITerm CLK]
+  dict lappend macro_gates [$macro getName] [list $inst $macro_pin [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
 }
-puts "timing: [dict size $macro_clock_pins] macros set aside from the clock tree"
+puts "timing: [llength [concat {*}[dict values $macro_gates]]] macro clock gates set aside from the clock tree"
 
 # tree
 # The tree is built of LVT buffers, with clusters of at most 24 registers
@@ -35,10 +43,12 @@ set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS)
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20 {*}$tree_options
 
-# macro clock pins on the register tree
-# A macro clock pin loads 25 fF, as much as a whole leaf of registers, so
-# each macro gets a buffer of its own beside its pin edge. The buffer hangs
-# on the tree above the nearest leaf buffer below the macro's own clock net.
+# macro clock gates on the register tree
+# A macro clock pin loads 25 fF, far more than a clock gate can drive with a
+# sharp edge, so each gate drives its pin through a buffer of its own. Gate
+# and buffer stand just outside the pin edge, level with the pins, and the
+# gate hangs on the tree above the nearest leaf buffer below its own clock
+# net.
 proc leaf_drivers {root} {
   set drivers {}
   set pending [list $root]
@@ -63,72 +73,59 @@ proc leaf_drivers {root} {
 
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macro_index 0
-dict for {name pins} $macro_clock_pins {
+dict for {name gates} $macro_gates {
   set macro [$block findInst $name]
-  lassign [lindex $pins 0] first_pin root_name
-  set pin_x 0
-  set pin_y 0
-  foreach entry $pins {
-    lassign [[lindex $entry 0] getAvgXY] found x y
-    set pin_x [expr {$pin_x + $x / [llength $pins]}]
-    set pin_y [expr {$pin_y + $y / [llength $pins]}]
-  }
+  set box [$macro getBBox]
+  foreach entry $gates {
+    lassign $entry gate macro_pin root_name
+    lassign [$macro_pin getAvgXY] found pin_x pin_y
 
-  set best ""
-  foreach driver [leaf_drivers [$block findNet $root_name]] {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-
-  # The register banks hang one level above the leaf's own feed, since the
-  # macro's buffer and its load are slower than a leaf buffer. The engine
-  # buffers hang two levels above it, so they are clocked ahead of the
-  # registers around them: their inputs need 50 ps of hold, and the lead
-  # saves hold buffers at their pin edges, while their 218 ps clock-to-output
-  # gains as much. Setup into them has over 90 ps to spare at SS.
-  set levels [expr {[[$macro getMaster] getName] eq "fakeram_256x64" ? 2 : 1}]
-  set feed [[$best findITerm A] getNet]
-  set anchor $best
-  for {set level 0} {$level < $levels} {incr level} {
-    set parent ""
-    foreach iterm [$feed getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set parent [$iterm getInst]
+    set best ""
+    foreach driver [leaf_drivers [$block findNet $root_name]] {
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
       }
     }
-    if {$parent eq ""} break
-    set anchor $parent
-    set feed [[$parent findITerm A] getNet]
-  }
 
-  set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_index"]
-  set net [odb::dbNet_create $block "macro_clock_$macro_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach entry $pins { [lindex $entry 0] connect $net }
+    # The gate and its buffer come after the leaf level, so a register bank
+    # hangs two levels above the leaf's own feed and an engine buffer three.
+    # The engine buffers are then clocked ahead of the registers around them:
+    # their inputs need 50 ps of hold, and the lead saves hold buffers at
+    # their pin edges, while their 218 ps clock-to-output gains as much.
+    set levels [expr {[[$macro getMaster] getName] eq "fakeram_256x64" ? 3 : 2}]
+    set feed [[$best findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+      set parent ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set parent [$iterm getInst]
+        }
+      }
+      if {$parent eq ""} break
+      set feed [[$parent findITerm A] getNet]
+    }
+    [$gate findITerm CLK] connect $feed
 
-  # A register bank's buffer stands just outside the pin edge, level with the
-  # pins. An engine buffer's stands beside the tree buffer that shares its
-  # feed, so that the tree's net gains a pin only and the macro's buffer
-  # drives the wire to the pin edge. Hung from a net this high in the tree,
-  # that wire spread the registers' clock arrivals at global route from
-  # about 70 to about 100 ps.
-  if {$levels == 1} {
-    set box [$macro getBBox]
+    set buffer [odb::dbInst_create $block $macro_buffer_master "macro_clock_buffer_$macro_index"]
+    set net [odb::dbNet_create $block "macro_clock_$macro_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+    [$buffer findITerm Y] connect $net
+    $macro_pin disconnect
+    $macro_pin connect $net
+
     set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
     set x [expr {round($pin_x + $outward * 2.0 * $dbu - ($outward < 0 ? [$macro_buffer_master getWidth] : 0))}]
-    set y [expr {round($pin_y)}]
-  } else {
-    lassign [$anchor getLocation] x y
+    $buffer setLocation $x [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    set gate_x [expr {round($x + $outward * 2.0 * $dbu - ($outward < 0 ? [[$gate getMaster] getWidth] : 0))}]
+    $gate setLocation $gate_x [expr {round($pin_y)}]
+    $gate setPlacementStatus PLACED
+    incr macro_index
   }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr macro_index
 }
 detailed_placement
 
