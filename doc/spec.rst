@@ -937,9 +937,14 @@ out), within 10% of the 280,000 of the plan (``make counts`` on the layouts of
 RTL freeze
 ==========
 
-The RTL is frozen at commit 6da6d51. From there on an RTL change needs a reason
-from a report, a review or a failing test, which its commit message names. The
-last changes before the freeze were the port reset synchronizers of the row
+The RTL is frozen at commit 63ea317. From there on an RTL change needs a reason
+from a report, a review or a failing test, which its commit message names.
+
+The first freeze, at 6da6d51, was reopened once. The partition's IR report at
+SS showed 156.6 mW of macro power, most of it the macros' clock pins switching
+in every cycle, so 63ea317 gates each macro clock per access in the memory
+wrappers (`Memory clocks`_, design review M1 to M9). The same commit folds the
+assertion enable, which nine modules repeated, into ``gbs_check_enable``. Before
+the first freeze the last changes were the port reset synchronizers of the row
 ingress and the line merge (cb517e5, design review R6) and the reset
-qualification of the assertions (a90689d and 6da6d51), which gate-level
-simulation called for and which leave every netlist as it was.
+qualification of the assertions (a90689d and 6da6d51).
