@@ -11,6 +11,7 @@ all: place
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/reset_sweep.mk
 include flow/partition.mk
 include flow/top.mk
 include tb/netlist.mk
@@ -43,7 +44,7 @@ ci-function:
 ci-flow: final-partition image-final-partition final-top image-top
 
 ci-checks: check-partition check-top early-partition early-top equivalence-partition equivalence-top \
-  netlist-sim stage-checks counts bad-inputs
+  netlist-sim stage-checks counts bad-inputs reset-sweep reset-sweep-bad
 
 # Each stage's slack and router violations, against signoff/pending
 stage-checks:

@@ -245,8 +245,9 @@ Outcome of each reset case
      - If the core side had taken the request, the access is carried out once
        with its own address and data. Otherwise it is not carried out.
    * - transfer in the first, second or third cycle after ``fab_rst_n`` rises
-     - OKAY or ERROR as in normal operation, after about 15 fabric cycles in
-       all at the nominal clocks
+     - OKAY or ERROR as in normal operation, after 17 fabric cycles in all at
+       the nominal clocks with the bus idle, and up to 21 when a descriptor
+       commit was waiting (see `Reset-pulse sweep`_)
      - carried out once
    * - decode error right after ``fab_rst_n`` rises
      - ERROR at once
@@ -261,6 +262,144 @@ Outcome of each reset case
 So an ERROR response for a mapped word access means that the access was not
 carried out, with one exception. A descriptor HI write that meets a core reset
 may have been written, and software rewrites that descriptor.
+
+Reset-pulse sweep
+-----------------
+
+A testbench of its own, ``tb/gbs_reset_sweep_tb.sv``, pulses each reset alone
+and checks the recovery bound above and the port behaviour of `Each reset
+alone`_. ``make reset-sweep`` runs it in the simulator in about 30 seconds on
+one core. During every pulse, rows stream in pass 1 to two buckets of each
+partition and lines drain with ``line_ready`` high three cycles in four. Every
+line is checked against the reference model, and the counters and descriptors
+are checked once the rows stop.
+
+Core pulses last 1 to 8 ``core_clk`` cycles. The release comes at one of eight
+offsets after a ``fab_clk`` edge, (2i + 1)/16 of its period for i from 0 to 7,
+and at a random offset after a ``core_clk`` edge. The periods of 869 ps and
+1333 ps have no common factor, so the two clocks return to the same phases
+every 869 x 1333 ps, about 1.16 us. We repeat each pulse at that interval with
+a write to the descriptor staging register sampled at ``fab_clk`` edge 1, 2
+and so on up to 14 after the release. The first edge from which every write
+gets OKAY is the recovery of that setting. Two more pulses at each setting
+have a read of ID or a descriptor commit waiting on the bus when the pin
+falls, followed by an IDLE transfer and a read while it is low. The sweep
+makes 1,024 core pulses.
+
+Fabric pulses last 1 to 8 ``fab_clk`` cycles. Each falls at a random phase and
+rises at a ``fab_clk`` edge in one of eight phase bins of ``core_clk``, and the
+first transfer after it is sampled in the first, second or third cycle. At the
+fall the bus is idle, or a descriptor read or commit is waiting and the bus
+master is reset with the slave, or the bus is idle and the first transfer is
+an unmapped read. From 5 cycles on, three transfers are sampled while the pin
+is low. The sweep makes 768 fabric pulses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - check
+   * - ``row_ready``, ``line_valid``
+     - Low 2 ps after ``core_rst_n`` falls and at every edge while it is low.
+       After the release ``row_ready`` stays low until a CTRL write with
+       ENABLE is carried out, and no line is sent before a new beat is taken.
+       A line offered stays unchanged until it is taken.
+   * - partition ports
+     - No entry is sent while the partition's logic is in reset. ``in_ready``
+       and ``out_valid`` are low from the third edge that samples the
+       partition reset low, because the partition registers it once more.
+   * - AHB-Lite, core reset
+     - A transfer sampled while ``core_rst_n`` is low gets ERROR, an IDLE
+       transfer gets OKAY without wait states, and the transfer in the first
+       cycle after the release gets ERROR. A transfer sampled at or after the
+       recovery bound gets OKAY, and at one setting no OKAY comes before an
+       ERROR at a later edge.
+   * - AHB-Lite, fabric reset
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY after every edge with
+       the pin low, and transfers sampled then have no effect. The first
+       transfer after the release is held with wait states and gets OKAY, and
+       an unmapped read gets the two-cycle ERROR at once.
+   * - ``ahb_hrdata``
+     - Changes only for a read that ends with OKAY.
+   * - carried out or not
+     - Each access that the core side takes (``u_ahb.access_valid``) is matched
+       in order to a transfer that the slave took. OKAY means carried out
+       exactly once. ERROR means not carried out, unless a core reset came
+       after the core side took the access. The staging register shows the
+       outcome of every probe at the port.
+   * - registers
+     - After a core reset CTRL, ERROR, ROW_COUNT and LINE_COUNT read 0, STATUS
+       reads 0x00000010 and the staging register keeps its value. After a
+       fabric reset CTRL is unchanged. A descriptor commit cut by either reset
+       leaves the old or the new value.
+   * - core domain during a fabric reset
+     - Beats and lines pass while ``fab_rst_n`` is low, and the model, the
+       counters and the descriptors agree at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 16 42
+
+   * - pulse (cycles)
+     - core reset, first OKAY edge at worst (``fab_clk`` cycles after release)
+     - core reset, first OKAY edge at best
+     - fabric reset, first access done at worst (with the bus idle and the
+       address in the first cycle)
+   * - 1
+     - 6 (5.56)
+     - 5
+     - 21 (17)
+   * - 2
+     - 5 (4.94)
+     - 5
+     - 20 (17)
+   * - 3
+     - 5 (4.94)
+     - 5
+     - 19 (17)
+   * - 4
+     - 5 (4.94)
+     - 5
+     - 18 (17)
+   * - 5
+     - 5 (4.94)
+     - 5
+     - 17 (17)
+   * - 6
+     - 6 (5.06)
+     - 4
+     - 17 (17)
+   * - 7
+     - 5 (4.81)
+     - 4
+     - 17 (17)
+   * - 8
+     - 5 (4.94)
+     - 5
+     - 17 (17)
+
+The figures are from seed 1 at commit 63ea317, and seeds 2 to 4 (on the RTL
+before that commit, whose changes leave the crossings alone) give at most the sixth edge (5.69 cycles). The
+slowest case is the one-cycle pulse, in which the fabric side must first see
+the indication and acknowledge it. The bound of 12 cycles therefore holds with
+about six cycles to spare. The RTL synchronizers settle at the first edge, so
+the sweep does not show the extra cycle that metastability can add at each
+synchronizer on the path, and the margin is there for it.
+
+After a fabric reset with the bus idle, a transfer in the first cycle ends 17
+``fab_clk`` cycles after the release, whatever the pulse length, against 8
+cycles for an access without a reset. With a descriptor commit waiting at the
+fall, the core side first finishes it, and the first transfer ends up to 21
+cycles after the release.
+
+``make reset-sweep-bad`` runs the same sweep with a bound of 2 cycles. It must
+fail with status 1 on the recovery bound, and it does at the first pulse, on a
+write sampled 2.94 cycles after the release and answered ERROR.
+
+The sweep covers pass 1 and each reset alone on the RTL. Pulses shorter than
+a cycle are left to ``+test=reset_pulse`` of the top-level testbench, and
+overlapping resets and netlists are not swept.
 
 Timing constraints
 ------------------
