@@ -127,6 +127,13 @@ $(TOP_DIR)/place.key: FORCE | $(TOP_DIR)/2_floorplan.odb
 # Clock trees and repair with the trees built, setup at SS and hold at FF
 TOP_CTS_TCL := flow/top/cts.tcl flow/top/partition_tree.tcl
 
+# Every group of sinks is balanced to a mean arrival of 560 ps at SS, which
+# leaves the partitions' own spread of about 100 ps inside the specification's
+# 640 ps of insertion delay, and is 15 ps later than the latest group that
+# the tree builder gave in the last layouts.
+TOP_CTS_SETTINGS := TOP_CLOCK_TARGET=560
+$(foreach setting,$(TOP_CTS_SETTINGS),$(eval $(TOP_DIR)/4_cts.odb: private export $(subst =, = ,$(setting))))
+
 cts-top: $(TOP_DIR)/4_cts.odb
 
 $(TOP_DIR)/4_cts.odb: private export CORNERS = SS FF
@@ -136,7 +143,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/cts.key
 	$(call run_layout,flow/top/cts.tcl,$(TOP_DIR)/4_cts.log)
 
 $(TOP_DIR)/cts.key: FORCE | $(TOP_DIR)/3_place.odb
-	$(call content_key,$(TOP_LAYOUT_COMMON) $(TOP_CTS_TCL) $(TOP_DIR)/3_place.odb,$(PNR_TOP_TREE_OPTIONS))
+	$(call content_key,$(TOP_LAYOUT_COMMON) $(TOP_CTS_TCL) $(TOP_DIR)/3_place.odb,$(PNR_TOP_TREE_OPTIONS) $(TOP_CTS_SETTINGS))
 
 route-top: $(TOP_DIR)/5_route.odb
 

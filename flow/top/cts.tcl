@@ -57,30 +57,40 @@ lassign [centre [[[$block findInst u_partition_0] findITerm core_clk] getBBox]] 
 lassign [centre [[[$block findInst u_partition_1] findITerm core_clk] getBBox]] east_pin_x
 
 # Core clock sinks
-# The partitions' clock pins get taps of their own. The SRAM clock pins come
-# off the core clock before the tree is built and go onto the register tree
-# afterwards, because the tree builder would give them a macro tree of their
-# own that arrives far from the registers. Clock gates and registers are
-# shared among the taps of the trunk.
+# The partitions' clock pins get taps of their own. Each SRAM port is clocked
+# through a clock gate of its own in the memory wrappers. Those gates come off
+# the core clock before the tree is built and go onto the register tree
+# afterwards, because the tree builder would give them a tree of their own
+# that arrives far from the registers. Other clock gates and the registers
+# are shared among the taps of the trunk.
+proc drives_macro {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set partition_pins {}
-set sram_pins {}
+set sram_gates {}
 set gate_pins {}
 set register_pins {}
 foreach iterm [$core_clock_net getITerms] {
   set master [[$iterm getInst] getMaster]
   if {[$master getName] eq "gbs_partition"} {
     dict set partition_pins [[$iterm getInst] getName] $iterm
-  } elseif {[$master isBlock]} {
-    lappend sram_pins $iterm
+  } elseif {[string match ICG* [$master getName]] && [drives_macro [$iterm getInst]] ne ""} {
+    lappend sram_gates [$iterm getInst]
   } elseif {[string match ICG* [$master getName]]} {
     lappend gate_pins $iterm
   } else {
     lappend register_pins $iterm
   }
 }
-foreach iterm $sram_pins {
-  $iterm disconnect
+foreach gate $sram_gates {
+  [$gate findITerm CLK] disconnect
 }
 
 # Core clock trunk
@@ -215,7 +225,7 @@ foreach inst [$block getInsts] {
 # gate and from the fabric clock pin. The trunk above is left as it is.
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
@@ -231,7 +241,7 @@ clock_tree_synthesis -clk_nets $tree_net_names -root_buf BUFx12f_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 
 # Sinks behind a net: the clock pins that the net reaches through buffers
-# and inverters only, short of clock gates and the SRAMs' own buffers.
+# and inverters only, short of clock gates.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
@@ -244,9 +254,7 @@ proc tree_below {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match clock_sram_* [$inst getName]]} {
-        continue
-      } elseif {[is_repeater $inst]} {
+      if {[is_repeater $inst]} {
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {![string match ICG* [[$inst getMaster] getName]]} {
         lappend sinks $iterm
@@ -300,8 +308,8 @@ proc measure_groups {} {
     lappend roots $name $node [[$gate findITerm GCLK] getNet] [$gate findITerm CLK]
   }
   dict for {name node} $::sram_nodes {
-    set buffer [$::block findInst $name]
-    lappend roots $name $node [[$buffer findITerm Y] getNet] [$buffer findITerm A]
+    set gate [$::block findInst $name]
+    lappend roots $name $node [[$gate findITerm GCLK] getNet] [$gate findITerm CLK]
   }
   foreach {name node net input} $roots {
     set sinks [tree_below $net]
@@ -341,12 +349,12 @@ proc add_pads {point iterm stages cell} {
     dict lappend ::pad_names $point [get_full_name $pad]
   }
 }
-proc stages_for {point need} {
+proc stages_for {point need {bias 0.3}} {
   if {![dict exists $::pad_delay $point]} {
-    return [expr {max(0, int(floor(0.6 * $need / 20.0 + 0.3)))}]
+    return [expr {max(0, int(floor(0.6 * $need / 20.0 + $bias)))}]
   }
   set ratio [expr {$need / [dict get $::pad_delay $point]}]
-  return [expr {$ratio >= 0 ? int(floor($ratio + 0.3)) : int(ceil($ratio - 0.3))}]
+  return [expr {$ratio >= 0 ? int(floor($ratio + $bias)) : int(ceil($ratio - $bias))}]
 }
 
 # A stage's delay counts from the driver ahead of it, so that the wire to a
@@ -379,6 +387,23 @@ proc remove_pads {point stages} {
   dict set ::pad_names $point [lrange $names 0 end-$stages]
 }
 
+# Delay buffers ahead of a pin for what a group lacks, or removed again for
+# what it has too much. A buffer goes in once the need reaches 1 - bias of a
+# buffer's delay. Returns the buffers added or removed.
+proc pad_toward {point iterm need {bias 0.3}} {
+  set stages [stages_for $point $need $bias]
+  if {$stages > 0} {
+    add_pads $point $iterm $stages BUFx2_ASAP7_75t_L
+    return $stages
+  }
+  if {$stages < 0 && [dict exists $::pad_names $point]} {
+    set stages [expr {min(-$stages, [llength [dict get $::pad_names $point]])}]
+    remove_pads $point $stages
+    return $stages
+  }
+  return 0
+}
+
 set node_parent {north root crossing north west_pins crossing west_half west_pins west_strip west_half
   east_pins crossing east_half east_pins east_strip east_half}
 proc above {node} {
@@ -390,14 +415,21 @@ proc above {node} {
   return $chain
 }
 
-# The target is the latest group as the trees left it.
+# The target is a stated mean arrival at SS (TOP_CLOCK_TARGET, in ps), so
+# that a small change of placement does not move the whole tree. Delay can
+# only be added, so every group must come out of the tree builder earlier.
 set sram_nodes {}
 set output_registers {}
 set output_groups {}
 set groups [measure_groups]
 set latest [lindex [lsort -real -decreasing -stride 2 -index {1 0} $groups] 0]
-set target [lindex [dict get $groups $latest] 0]
-puts [format "timing: clock balance target %.1f ps, the mean arrival of %s" $target $latest]
+set target $::env(TOP_CLOCK_TARGET)
+puts [format "timing: clock balance target %.1f ps, the latest group %s at %.1f ps" $target $latest \
+  [lindex [dict get $groups $latest] 0]]
+if {[lindex [dict get $groups $latest] 0] > $target} {
+  puts "Error: the group $latest arrives after the stated clock target"
+  exit 1
+}
 
 # Registers that drive an output port
 # Their data crosses the strip to the east edge, and the port budget counts
@@ -458,15 +490,7 @@ for {set round 1} {$round <= 10} {incr round} {
   if {$round > 2} {
     dict for {name group} $groups {
       lassign $group mean least greatest count node input
-      set stages [stages_for $name [expr {[group_target $name] - $mean}]]
-      if {$stages > 0} {
-        add_pads $name $input $stages BUFx2_ASAP7_75t_L
-        incr added $stages
-      } elseif {$stages < 0 && [dict exists $pad_names $name]} {
-        set stages [expr {min(-$stages, [llength [dict get $pad_names $name]])}]
-        remove_pads $name $stages
-        incr added $stages
-      }
+      incr added [pad_toward $name $input [expr {[group_target $name] - $mean}]]
     }
   }
   set means [lmap {name group} $groups { lindex $group 0 }]
@@ -497,11 +521,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set latest_pin [tcl::mathfunc::max {*}[dict values $pin_arrivals]]
   set added 0
   dict for {name at} $pin_arrivals {
-    set step [expr {[dict exists $pad_delay $name] ? [dict get $pad_delay $name] : 20.0}]
-    if {$latest_pin - $at > 0.5 * $step} {
-      add_pads $name [[dict get $partition_taps $name] findITerm A] 1 BUFx2_ASAP7_75t_L
-      incr added
-    }
+    incr added [pad_toward $name [[dict get $partition_taps $name] findITerm A] [expr {$latest_pin - $at}] 0.5]
   }
   puts [format "timing: partition trim round %d, clock pins %.1f to %.1f ps, %d delay buffers added" $round \
     [tcl::mathfunc::min {*}[dict values $pin_arrivals]] $latest_pin $added]
@@ -524,29 +544,24 @@ for {set round 1} {$round <= 6 && [llength $fab_gated_sinks]} {incr round} {
   learn_pad_delays
   set free_mean [mean_arrival [tree_below $fab_register_net]]
   set gated_mean [mean_arrival $fab_gated_sinks]
-  set stages [stages_for fab_registers [expr {$gated_mean - $free_mean}]]
   set tap_input [[$block findInst clock_fab_registers] findITerm A]
-  if {$stages > 0} {
-    add_pads fab_registers $tap_input $stages BUFx2_ASAP7_75t_L
-  } elseif {$stages < 0 && [dict exists $pad_names fab_registers]} {
-    set stages [expr {max($stages, -[llength [dict get $pad_names fab_registers]])}]
-    remove_pads fab_registers [expr {-$stages}]
-  }
+  set stages [pad_toward fab_registers $tap_input [expr {$gated_mean - $free_mean}]]
   puts [format "timing: fabric clock round %d, free-running %.1f ps, gated %.1f ps, %d delay buffers added or removed" \
-    $round $free_mean $gated_mean [expr {abs($stages)}]]
-  incr pads [expr {abs($stages)}]
+    $round $free_mean $gated_mean $stages]
+  incr pads $stages
   if {$stages == 0} break
   detailed_placement
 }
 
-# SRAM clock pins onto the register tree
-# Once the registers are balanced, the SRAMs join their trees. The two clock
-# pins of an SRAM load a net about as much as 50 registers, so
-# each SRAM gets a buffer of its own beside its pins. The buffer hangs on a
-# net of the free-running register trees that the clock reaches about 65 ps
-# before the target, which the buffer and its wire take up, and is trimmed
-# to the registers' arrival like any other group. A near net wins, and one
-# that misses that arrival by less, at 1 ps for each micron.
+# SRAM clock gates onto the register tree
+# Once the registers are balanced, the SRAM clock gates join their trees. An
+# SRAM clock pin loads 25 fF, far more than a clock gate drives with a sharp
+# edge, so each gate drives its pin through a buffer of its own beside the
+# pins. The gate hangs on a net of the free-running register trees that the
+# clock reaches about 85 ps before the target, which the gate, the buffer
+# and their wire take up, and is trimmed to the registers' arrival like any
+# other group. A near net wins, and one that misses that arrival by less, at
+# 1 ps for each micron.
 estimate_parasitics -placement
 set feeds {}
 dict for {node net} $register_taps {
@@ -565,32 +580,31 @@ dict for {node net} $register_taps {
     }
   }
 }
-set srams {}
-foreach iterm $sram_pins {
-  dict lappend srams [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $srams {
-  lassign [centre [[lindex $iterms 0] getBBox]] x y
+foreach gate $sram_gates {
+  set macro_pin [drives_macro $gate]
+  lassign [centre [$macro_pin getBBox]] x y
   set best ""
   set best_distance 1e9
   foreach feed $feeds {
     lassign $feed net node feed_x feed_y at
-    set distance [expr {abs($x - $feed_x) + abs($y - $feed_y) + abs($target - 65.0 - $at)}]
-    if {$at <= $target - 45.0 && $distance < $best_distance} {
+    set distance [expr {abs($x - $feed_x) + abs($y - $feed_y) + abs($target - 85.0 - $at)}]
+    if {$at <= $target - 65.0 && $distance < $best_distance} {
       set best $feed
       set best_distance $distance
     }
   }
   lassign $best net node
-  set buffer clock_sram_[regsub -all {[^A-Za-z0-9]+} $name _]
-  set output [add_clock_buffer $buffer BUFx12f_ASAP7_75t_L $x $y $net]
-  foreach iterm $iterms {
-    $iterm connect $output
-  }
-  dict set sram_nodes $buffer $node
+  [$gate findITerm CLK] connect $net
+  $gate setLocation [expr {round(($x - 3.0) * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set buffer clock_sram_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  set output [add_clock_buffer $buffer BUFx12f_ASAP7_75t_L $x $y [[$gate findITerm GCLK] getNet]]
+  $macro_pin disconnect
+  $macro_pin connect $output
+  dict set sram_nodes [$gate getName] $node
 }
 detailed_placement
-puts "timing: [dict size $srams] SRAMs on the register tree, each through a buffer of its own"
+puts "timing: [llength $sram_gates] SRAM clock gates on the register tree, each with a buffer of its own"
 
 # SRAM trim, with the registers' trees left as they are
 for {set round 1} {$round <= 3} {incr round} {
@@ -599,15 +613,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set added 0
   dict for {name node} $sram_nodes {
     lassign [dict get $groups $name] mean least greatest count node input
-    set stages [stages_for $name [expr {$target - $mean}]]
-    if {$stages > 0} {
-      add_pads $name $input $stages BUFx2_ASAP7_75t_L
-      incr added $stages
-    } elseif {$stages < 0 && [dict exists $pad_names $name]} {
-      set stages [expr {min(-$stages, [llength [dict get $pad_names $name]])}]
-      remove_pads $name $stages
-      incr added $stages
-    }
+    incr added [pad_toward $name $input [expr {$target - $mean}]]
   }
   puts "timing: SRAM trim round $round, $added delay buffers added or removed"
   incr pads $added

@@ -364,6 +364,82 @@ foreach port {row_ready line_valid} unit {u_ingress u_merge} {
   set_dont_touch [get_nets [$long_net getName]]
   hold_at_strip [$block findInst [get_full_name $far]] $strip_x $gate_y
   hold_on_free_site [$block findInst [get_full_name $near]] $channel_x $gate_y $channel_low $channel_high
+  # The synchronizer's last flop also clears the unit's port logic, hundreds
+  # of loads that repair buffers, and the port gate's input came at the end
+  # of those repeaters (44 ps short at the tree stage). That input gets the
+  # flop's output through a cell of its own beside the gate, and the other
+  # loads go behind a buffer.
+  set sync_flop [lindex $flops end]
+  set sync_net ""
+  foreach term [$sync_flop getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      set sync_net [$term getNet]
+    }
+  }
+  set sync_load ""
+  foreach gate $gates {
+    foreach term [$gate getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set net [$term getNet]
+      set inverted 0
+      for {set depth 0} {$depth < 16 && $net ne $sync_net} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+        if {[string match INV* [[$driver getMaster] getName]]} {
+          set inverted [expr {!$inverted}]
+        }
+        set net [[$driver findITerm A] getNet]
+      }
+      if {$net eq $sync_net && $sync_load eq ""} {
+        set sync_load $term
+        set sync_inverted $inverted
+      }
+    }
+  }
+  if {$sync_net eq "" || $sync_load eq ""} {
+    error "placement: no path from $unit.u_port_reset_sync to the gates of $port"
+  }
+  set old_net [$sync_load getNet]
+  $sync_load disconnect
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
+  set private {}
+  set loads {}
+  foreach term [$sync_net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads]} {
+    set fanout [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] reset_sync_fanout_$port]
+    set fanout_net [odb::dbNet_create $block reset_sync_fanout_${port}_net]
+    [$fanout findITerm Y] connect $fanout_net
+    foreach term $loads {
+      $term disconnect
+      $term connect $fanout_net
+    }
+    [$fanout findITerm A] connect $sync_net
+    lappend private $fanout
+  }
+  if {$sync_inverted} {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] reset_sync_invert_$port]
+    set private_net [odb::dbNet_create $block reset_sync_invert_${port}_net]
+    [$inverter findITerm A] connect $sync_net
+    [$inverter findITerm Y] connect $private_net
+    $sync_load connect $private_net
+    lappend private $inverter
+  } else {
+    $sync_load connect $sync_net
+  }
+  lappend gates {*}$private
+  lappend reset_gates {*}$private
+
   foreach inst [lsort -unique [concat $gates $flops]] {
     hold_on_free_site $inst $gate_x $gate_y $reach_low $reach_high
   }
