@@ -68,7 +68,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 # The chip grid feeds the M9 straps at points 40 um apart. The straps of each
-# net stand 10 um apart, VDD centred on x = 2 + 10k and VSS on x = 4.6 + 10k,
+# net stand 5 um apart, VDD centred on x = 2 + 5k and VSS on x = 4.5 + 5k,
 # so these points move with the strap offsets of the power grid script.
 [power]
 sources.VDD = [
@@ -81,13 +81,13 @@ sources.VDD = [
   ["M9", 2.0, 260.0], ["M9", 42.0, 260.0], ["M9", 82.0, 260.0], ["M9", 122.0, 260.0], ["M9", 162.0, 260.0], ["M9", 202.0, 260.0], ["M9", 242.0, 260.0], ["M9", 282.0, 260.0], ["M9", 322.0, 260.0], ["M9", 362.0, 260.0], ["M9", 402.0, 260.0], ["M9", 442.0, 260.0],
 ]
 sources.VSS = [
-  ["M9", 24.6, 20.0], ["M9", 64.6, 20.0], ["M9", 104.6, 20.0], ["M9", 144.6, 20.0], ["M9", 184.6, 20.0], ["M9", 224.6, 20.0], ["M9", 264.6, 20.0], ["M9", 304.6, 20.0], ["M9", 344.6, 20.0], ["M9", 384.6, 20.0], ["M9", 424.6, 20.0], ["M9", 464.6, 20.0],
-  ["M9", 24.6, 60.0], ["M9", 64.6, 60.0], ["M9", 104.6, 60.0], ["M9", 144.6, 60.0], ["M9", 184.6, 60.0], ["M9", 224.6, 60.0], ["M9", 264.6, 60.0], ["M9", 304.6, 60.0], ["M9", 344.6, 60.0], ["M9", 384.6, 60.0], ["M9", 424.6, 60.0], ["M9", 464.6, 60.0],
-  ["M9", 24.6, 100.0], ["M9", 64.6, 100.0], ["M9", 104.6, 100.0], ["M9", 144.6, 100.0], ["M9", 184.6, 100.0], ["M9", 224.6, 100.0], ["M9", 264.6, 100.0], ["M9", 304.6, 100.0], ["M9", 344.6, 100.0], ["M9", 384.6, 100.0], ["M9", 424.6, 100.0], ["M9", 464.6, 100.0],
-  ["M9", 24.6, 140.0], ["M9", 64.6, 140.0], ["M9", 104.6, 140.0], ["M9", 144.6, 140.0], ["M9", 184.6, 140.0], ["M9", 224.6, 140.0], ["M9", 264.6, 140.0], ["M9", 304.6, 140.0], ["M9", 344.6, 140.0], ["M9", 384.6, 140.0], ["M9", 424.6, 140.0], ["M9", 464.6, 140.0],
-  ["M9", 24.6, 180.0], ["M9", 64.6, 180.0], ["M9", 104.6, 180.0], ["M9", 144.6, 180.0], ["M9", 184.6, 180.0], ["M9", 224.6, 180.0], ["M9", 264.6, 180.0], ["M9", 304.6, 180.0], ["M9", 344.6, 180.0], ["M9", 384.6, 180.0], ["M9", 424.6, 180.0], ["M9", 464.6, 180.0],
-  ["M9", 24.6, 220.0], ["M9", 64.6, 220.0], ["M9", 104.6, 220.0], ["M9", 144.6, 220.0], ["M9", 184.6, 220.0], ["M9", 224.6, 220.0], ["M9", 264.6, 220.0], ["M9", 304.6, 220.0], ["M9", 344.6, 220.0], ["M9", 384.6, 220.0], ["M9", 424.6, 220.0], ["M9", 464.6, 220.0],
-  ["M9", 24.6, 260.0], ["M9", 64.6, 260.0], ["M9", 104.6, 260.0], ["M9", 144.6, 260.0], ["M9", 184.6, 260.0], ["M9", 224.6, 260.0], ["M9", 264.6, 260.0], ["M9", 304.6, 260.0], ["M9", 344.6, 260.0], ["M9", 384.6, 260.0], ["M9", 424.6, 260.0], ["M9", 464.6, 260.0],
+  ["M9", 24.5, 20.0], ["M9", 64.5, 20.0], ["M9", 104.5, 20.0], ["M9", 144.5, 20.0], ["M9", 184.5, 20.0], ["M9", 224.5, 20.0], ["M9", 264.5, 20.0], ["M9", 304.5, 20.0], ["M9", 344.5, 20.0], ["M9", 384.5, 20.0], ["M9", 424.5, 20.0], ["M9", 464.5, 20.0],
+  ["M9", 24.5, 60.0], ["M9", 64.5, 60.0], ["M9", 104.5, 60.0], ["M9", 144.5, 60.0], ["M9", 184.5, 60.0], ["M9", 224.5, 60.0], ["M9", 264.5, 60.0], ["M9", 304.5, 60.0], ["M9", 344.5, 60.0], ["M9", 384.5, 60.0], ["M9", 424.5, 60.0], ["M9", 464.5, 60.0],
+  ["M9", 24.5, 100.0], ["M9", 64.5, 100.0], ["M9", 104.5, 100.0], ["M9", 144.5, 100.0], ["M9", 184.5, 100.0], ["M9", 224.5, 100.0], ["M9", 264.5, 100.0], ["M9", 304.5, 100.0], ["M9", 344.5, 100.0], ["M9", 384.5, 100.0], ["M9", 424.5, 100.0], ["M9", 464.5, 100.0],
+  ["M9", 24.5, 140.0], ["M9", 64.5, 140.0], ["M9", 104.5, 140.0], ["M9", 144.5, 140.0], ["M9", 184.5, 140.0], ["M9", 224.5, 140.0], ["M9", 264.5, 140.0], ["M9", 304.5, 140.0], ["M9", 344.5, 140.0], ["M9", 384.5, 140.0], ["M9", 424.5, 140.0], ["M9", 464.5, 140.0],
+  ["M9", 24.5, 180.0], ["M9", 64.5, 180.0], ["M9", 104.5, 180.0], ["M9", 144.5, 180.0], ["M9", 184.5, 180.0], ["M9", 224.5, 180.0], ["M9", 264.5, 180.0], ["M9", 304.5, 180.0], ["M9", 344.5, 180.0], ["M9", 384.5, 180.0], ["M9", 424.5, 180.0], ["M9", 464.5, 180.0],
+  ["M9", 24.5, 220.0], ["M9", 64.5, 220.0], ["M9", 104.5, 220.0], ["M9", 144.5, 220.0], ["M9", 184.5, 220.0], ["M9", 224.5, 220.0], ["M9", 264.5, 220.0], ["M9", 304.5, 220.0], ["M9", 344.5, 220.0], ["M9", 384.5, 220.0], ["M9", 424.5, 220.0], ["M9", 464.5, 220.0],
+  ["M9", 24.5, 260.0], ["M9", 64.5, 260.0], ["M9", 104.5, 260.0], ["M9", 144.5, 260.0], ["M9", 184.5, 260.0], ["M9", 224.5, 260.0], ["M9", 264.5, 260.0], ["M9", 304.5, 260.0], ["M9", 344.5, 260.0], ["M9", 384.5, 260.0], ["M9", 424.5, 260.0], ["M9", 464.5, 260.0],
 ]
 
 # The kit's register-file model has other ports, so both SRAMs use the
