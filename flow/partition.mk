@@ -1,5 +1,5 @@
 # gbs_partition: technology set-up, synthesis, floorplan, placement, clock
-# tree, routing and the final views
+# tree, routing, ECO and the final views
 #
 # Each stage keeps its database under $(PARTITION_DIR). A stage runs again
 # only when the content of its inputs changes: its key file holds a hash of
@@ -21,7 +21,7 @@ route: route-partition
 final: final-partition
 
 .PHONY: platform synth-partition floorplan-partition place-partition cts-partition route-partition \
-  final-partition image-partition image-final-partition equivalence-partition FORCE
+  eco-partition final-partition image-partition image-final-partition equivalence-partition FORCE
 
 # $(call content_key,FILES,WORDS) rewrites the target only if the hash of
 # FILES and WORDS changed.
@@ -58,14 +58,15 @@ PARTITION_FLOORPLAN_TCL := $(addprefix flow/partition/,floorplan.tcl outline.tcl
 PARTITION_PLACE_TCL := $(addprefix flow/partition/,place.tcl scan_stitch.tcl)
 
 PARTITION_LAYOUT := $(PARTITION_DIR)/2_floorplan.odb $(PARTITION_DIR)/3_place.odb $(PARTITION_DIR)/4_cts.odb \
-  $(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/6_final.odb
+  $(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/5_eco.odb $(PARTITION_DIR)/6_final.odb
 $(PARTITION_LAYOUT): private export PLATFORM_DIR = $(PLATFORM)
 $(PARTITION_LAYOUT): private export RESULTS_DIR = $(PARTITION_DIR)
 $(PARTITION_LAYOUT): private export SDC_FILE = $(PARTITION_SDC)
 $(PARTITION_LAYOUT): private export SYNTH_NETLIST = $(PARTITION_DIR)/synth.v
 
 # From the clock tree on, setup is repaired at SS and hold at SS and FF.
-PARTITION_POST_PLACE := $(PARTITION_DIR)/4_cts.odb $(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/6_final.odb
+PARTITION_POST_PLACE := $(PARTITION_DIR)/4_cts.odb $(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/5_eco.odb \
+  $(PARTITION_DIR)/6_final.odb
 $(PARTITION_POST_PLACE): private export CORNERS = SS FF
 
 # The router's own options for the clock tree, such as its bound on skew,
@@ -109,6 +110,20 @@ $(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/route.key
 $(PARTITION_DIR)/route.key: FORCE | $(PARTITION_DIR)/4_cts.odb
 	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/partition/route.tcl $(PARTITION_DIR)/4_cts.odb)
 
+# ECO on the extracted routed wires. Slack under the route stage's margins
+# and any broken slew, capacitance or fanout limit are repaired, and the
+# changed nets are routed again. With nothing to repair, the routed database
+# is copied through. The stage fails if the router leaves more violations
+# than it found.
+eco-partition: $(PARTITION_DIR)/5_eco.odb
+
+$(PARTITION_DIR)/5_eco.odb: $(PARTITION_DIR)/eco.key
+	$(call run_layout,flow/partition/eco.tcl,$(PARTITION_DIR)/5_eco.log)
+	@grep -E '^eco:' $(PARTITION_DIR)/5_eco.log
+
+$(PARTITION_DIR)/eco.key: FORCE | $(PARTITION_DIR)/5_route.odb
+	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/partition/eco.tcl $(PARTITION_DIR)/5_route.odb)
+
 # Filler, final database, DEF and netlist, extracted timing, and the GDS.
 # The memory macros ship an abstract only, so they stay empty cells in the
 # GDS and are checked at their pins.
@@ -117,8 +132,8 @@ final-partition: $(PARTITION_DIR)/6_final.gds
 $(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/final.key
 	$(call run_layout,flow/partition/final.tcl,$(PARTITION_DIR)/6_final.log)
 
-$(PARTITION_DIR)/final.key: FORCE | $(PARTITION_DIR)/5_route.odb
-	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/partition/final.tcl $(PARTITION_DIR)/5_route.odb)
+$(PARTITION_DIR)/final.key: FORCE | $(PARTITION_DIR)/5_eco.odb
+	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/partition/final.tcl $(PARTITION_DIR)/5_eco.odb)
 
 PARTITION_GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

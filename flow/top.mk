@@ -1,5 +1,5 @@
 # gbs_top: synthesis with the partition as a black box, views of the routed
-# partition, floorplan, placement, clock trees, routing, fill and GDS
+# partition, floorplan, placement, clock trees, routing, ECO, fill and GDS
 #
 # Each stage keeps its database under $(TOP_DIR) and runs again only when the
 # content of its inputs changes, as the partition's stages do.
@@ -27,7 +27,7 @@ cts: cts-top
 route: route-top
 final: final-top
 
-.PHONY: synth-top views-partition floorplan-top place-top cts-top route-top final-top image-top
+.PHONY: synth-top views-partition floorplan-top place-top cts-top route-top eco-top final-top image-top
 
 # synthesis
 synth-top: $(TOP_DIR)/synth.v
@@ -69,7 +69,7 @@ TOP_FLOORPLAN_TCL := $(addprefix flow/top/,floorplan.tcl scan_swap.tcl units.tcl
 TOP_PLACE_TCL := $(addprefix flow/top/,place.tcl scan_stitch.tcl pins.tcl)
 
 TOP_LAYOUT := $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_route.odb \
-  $(TOP_DIR)/6_final.odb
+  $(TOP_DIR)/5_eco.odb $(TOP_DIR)/6_final.odb
 $(TOP_LAYOUT): private export PLATFORM_DIR = $(PLATFORM)
 $(TOP_LAYOUT): private export PARTITION_VIEWS := $(PARTITION_VIEWS)
 $(TOP_LAYOUT): private export CORNER = SS
@@ -80,6 +80,8 @@ $(TOP_LAYOUT): private export TOP_PLACED_DB = $(TOP_DIR)/3_place.odb
 $(TOP_LAYOUT): private export TOP_PLACED_DEF = $(TOP_DIR)/3_place.def
 $(TOP_LAYOUT): private export TOP_CTS_DB = $(TOP_DIR)/4_cts.odb
 $(TOP_LAYOUT): private export TOP_ROUTED_DB = $(TOP_DIR)/5_route.odb
+$(TOP_LAYOUT): private export TOP_ECO_DB = $(TOP_DIR)/5_eco.odb
+$(TOP_LAYOUT): private export TOP_ECO_DEF = $(TOP_DIR)/5_eco.def
 $(TOP_LAYOUT): private export TOP_FINAL_DB = $(TOP_DIR)/6_final.odb
 $(TOP_LAYOUT): private export TOP_FINAL_DEF = $(TOP_DIR)/6_final.def
 $(TOP_LAYOUT): private export TOP_FINAL_NETLIST = $(TOP_DIR)/6_final.v
@@ -155,6 +157,19 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.key
 $(TOP_DIR)/route.key: FORCE | $(TOP_DIR)/4_cts.odb
 	$(call content_key,$(TOP_LAYOUT_COMMON) flow/top/route.tcl $(TOP_DIR)/4_cts.odb,$(TOP_ROUTE_SETTINGS))
 
+# ECO on the extracted routed wires, as at the partition, with the route
+# stage's margins and layer reserves
+eco-top: $(TOP_DIR)/5_eco.odb
+
+$(TOP_DIR)/5_eco.odb: private export CORNERS = SS FF
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.key
+	$(call run_layout,flow/top/eco.tcl,$(TOP_DIR)/5_eco.log)
+	@grep -E '^eco:' $(TOP_DIR)/5_eco.log
+
+$(TOP_DIR)/eco.key: FORCE | $(TOP_DIR)/5_route.odb
+	$(call content_key,$(TOP_LAYOUT_COMMON) flow/top/eco.tcl $(TOP_DIR)/5_route.odb,$(TOP_ROUTE_SETTINGS))
+
 # Fill, final database, DEF, netlist and parasitics, then the GDS
 final-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png
 
@@ -163,8 +178,8 @@ $(TOP_DIR)/6_final.odb: private export CORNERS = SS FF
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.key
 	$(call run_layout,flow/top/final.tcl,$(TOP_DIR)/6_final.log)
 
-$(TOP_DIR)/final.key: FORCE | $(TOP_DIR)/5_route.odb
-	$(call content_key,$(TOP_LAYOUT_COMMON) flow/top/final.tcl $(TOP_DIR)/5_route.odb)
+$(TOP_DIR)/final.key: FORCE | $(TOP_DIR)/5_eco.odb
+	$(call content_key,$(TOP_LAYOUT_COMMON) flow/top/final.tcl $(TOP_DIR)/5_eco.odb)
 
 # The GDS is merged from the final DEF and the cells' layouts, and the
 # partition's own GDS takes the place of its abstract. The SRAM macros of the

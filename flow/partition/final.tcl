@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/../common/setup.tcl
 
-read_db $::env(RESULTS_DIR)/5_route.odb
+read_db $::env(RESULTS_DIR)/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

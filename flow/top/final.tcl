@@ -1,7 +1,7 @@
 # gbs_top finishing: fill, supplies, final database, DEF, netlist and reports
 
 source [file dirname [info script]]/corner_libs.tcl
-read_db $::env(TOP_ROUTED_DB)
+read_db $::env(TOP_ECO_DB)
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,0 +1,193 @@
+# Partition ECO: timing and limits repaired on the extracted routed wires
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/../common/setup.tcl
+
+read_db $::env(RESULTS_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_eco.spef
+
+proc extracted_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc router_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Prints the figures of one side of the ECO and returns the count of broken
+# slew, capacitance and fanout limits.
+proc report_figures {side router} {
+  foreach corner [sta::scenes] {
+    set name [$corner name]
+    puts [format "eco: %s, %s worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $side $name \
+      [sta::worst_slack -max -scene $name] [sta::total_negative_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  puts "eco: $side, $slew slew, $capacitance capacitance and $fanout fanout violations, $router router violations"
+  return [expr {$slew + $capacitance + $fanout}]
+}
+
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# figures before
+# The routed wires are extracted as in the final stage. Extraction leaves the
+# router's wires and patches in the database as they are.
+set start [clock seconds]
+define_process_corner -ext_model_index 0 X
+extracted_timing $spef
+set drc_before $::env(RESULTS_DIR)/5_eco_drc_before.rpt
+file delete -force $drc_before
+detailed_route -check_only -output_drc $drc_before
+set violations_before [router_violations $drc_before]
+set limits_before [report_figures before $violations_before]
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+# Anything under the margins of the route stage counts as a fault. Hold keeps
+# its 8 ps because flat timing across the hierarchy reads hold 4 to 6 ps worse
+# than the partition alone.
+set setup_margin 0
+set hold_margin 8
+set faults [expr {$limits_before > 0}]
+foreach corner [sta::scenes] {
+  set name [$corner name]
+  if {[sta::worst_slack -max -scene $name] < $setup_margin || [sta::worst_slack -min -scene $name] < $hold_margin} {
+    set faults 1
+  }
+}
+
+if {!$faults} {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+  write_def $::env(RESULTS_DIR)/5_eco.def
+  puts "eco: nothing to repair, 5_route.odb copied through to 5_eco.odb"
+  puts "eco: [expr {[clock seconds] - $start}] s after reading the database"
+  exit
+}
+
+# state before repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# repair
+set_routing_layers -signal M2-M5 -clock M4-M5
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# legalization of new and changed cells
+# Every cell that repair left as it was is locked, so that only new, resized
+# and moved cells take free sites and the wires of the others stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# wires of changed nets
+# A net keeps its wire only if its pins are the same pins of cells that
+# neither moved nor changed size.
+set added 0
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+    incr changed
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: repair added $added cells, removed $removed and resized or moved $changed,\
+  [dict size $touched] nets changed, $destroyed of them still wired"
+
+# route
+global_route -end_incremental
+set drc_report $::env(RESULTS_DIR)/5_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+set violations [router_violations $drc_report]
+
+write_db $::env(RESULTS_DIR)/5_eco.odb
+write_def $::env(RESULTS_DIR)/5_eco.def
+
+# figures after
+extracted_timing $spef
+set antennas [check_antennas]
+report_figures after $violations
+puts "eco: after, $antennas antenna violations"
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+puts "eco: [expr {[clock seconds] - $start}] s after reading the database"
+
+if {$violations > $violations_before} {
+  error "eco: $violations router violations after the ECO against $violations_before before, see 5_eco_drc.rpt"
+}
