@@ -3,63 +3,255 @@ Hand-off
 ========
 
 The block goes to chip integration as the routed top ``gbs_top`` with the
-routed partition ``gbs_partition`` inside it four times. ``make views`` gathers
-the views of both levels in ``build/views/``, and ``make signoff`` rebuilds both
-levels to GDS and judges them. The block is not signed off yet, and
-``signoff/pending`` lists each miss with its figure.
+routed partition ``gbs_partition`` inside it four times. ``make views`` writes
+the views of each level into a folder of its own, ``build/views/gbs_partition/``
+and ``build/views/gbs_top/``, and ``make signoff`` rebuilds both levels to GDS
+and judges them. The block is not signed off yet, and ``signoff/pending`` lists
+each miss with its figure.
 
 Views
 =====
 
-Every view is copied from the stage that writes it, so ``make views`` runs only
-what is out of date. A ``SHA256SUMS`` file in the folder lists them all.
+Every view is written from the final database of its level or copied from the
+stage that wrote it, so ``make views`` runs only what is out of date. With both
+layouts built it takes about a minute. The table lists the files of one level
+folder, where ``LEVEL`` is ``gbs_partition`` or ``gbs_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46 20
+   :widths: 22 30 22 26
 
    * - file
      - content
      - written by
-   * - ``gbs_partition.gds``, ``gbs_top.gds``
-     - layout of each level, the top with the partition's layout merged in
-     - final stage
-   * - ``gbs_partition.v``, ``gbs_top.v``
-     - routed netlist, without fillers, taps and decaps
-     - final stage
-   * - ``gbs_partition.spef``, ``gbs_top.spef``
-     - extracted parasitics of each level
-     - final stage
-   * - ``gbs_partition.lef``
-     - abstract of the routed partition
-     - partition views
-   * - ``gbs_partition_SS.lib``, ``_TT``, ``_FF``
-     - timing model of the routed partition at each corner
-     - partition views
-   * - ``gbs_top.lef``
-     - abstract of the routed top
-     - top views
-   * - ``gbs_top_SS.lib``, ``_TT``, ``_FF``
-     - timing model of the routed top at each corner, with the partitions by
-       their own models
-     - top views
-   * - ``gbs_partition_func.sdc``, ``_shift.sdc``, ``gbs_top_func.sdc``,
-       ``_shift.sdc``
-     - constraints of each level and mode
-     - the repository
+     - checked with
+   * - ``LEVEL.gds``
+     - layout, the top's with the partition's layout merged in
+     - final stage, copied
+     - sign-off's DRC and LVS, which read the same file
+   * - ``LEVEL.v``
+     - final netlist, without fillers, taps and decaps
+     - final stage, copied
+     - ``make views-check``, and equivalence with the RTL
+   * - ``LEVEL_lvs.v``
+     - netlist with the supply connections, fillers, taps and decaps
+     - ``scripts/lvs_netlist.tcl``
+     - not checked
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions
+     - ``flow/top/partition_views.tcl`` (partition), ``scripts/level_views.tcl``
+       (top)
+     - ``make views-check``, sign-off's ``rebuilt``
+   * - ``LEVEL_SS.lib``, ``_TT``, ``_FF``
+     - timing model at each corner
+     - as the abstract
+     - ``make views-check``, sign-off's ``rebuilt``
+   * - ``LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - parasitics at each corner
+     - ``scripts/level_views.tcl``
+     - ``make views-check``
+   * - ``LEVEL_func.sdc``, ``_shift.sdc``
+     - standalone constraints of each mode
+     - ``scripts/handoff_sdc.tcl``
+     - ``make views-check``, sign-off's ``rebuilt``
+
+``build/views/MANIFEST`` gives the SHA-256 of every file, the commit of the
+checkout that ran ``make views``, and whether its tree was clean, with the paths
+that differed. ``grep -v '^#' MANIFEST | sha256sum -c`` checks a copy of the
+folder. The hashes of the GDS files can be compared with the inputs that
+sign-off's ``report.json`` lists, to see that sign-off judged the layout that
+is handed over.
+
+Timing models and abstracts
+---------------------------
 
 Each timing model is written in a session with one corner loaded, because with
 several corners loaded the fast model takes the slow clock-to-output. The models
 are timed from a copy of the functional constraints without
 ``set_driving_cell``, which the model would otherwise count into every arc, and
 without case analysis, so that the scan arcs stay in the model for the chip's
-shift mode. Note that the models see the full insertion delay of the top's clock
-tree (about 600 ps at SS), so a port's hold figure in ``gbs_top_SS.lib`` is
-large until the chip's own clock latency is set against it.
+shift mode. The SS session also writes the abstract, in which every metal layer
+that the block uses is blocked over its whole area, so the chip routes around
+the block.
 
-The constraints of both levels source the sign-off command's helper for port
-delays at the mean clock arrival (``/opt/signoff/sdc.tcl``), so a chip flow
-that reads them needs that helper or the resolved delays.
+The partition's abstract and models are the ones that the top's flow writes
+and builds on, copied, so the chip sees the partition exactly as the top was
+built and signed off with it. The top's are written the same way, with the
+partitions timed by their own models of the same corner. Note that the models
+see the full insertion delay of the top's clock tree (about 600 ps at SS), so a
+port's hold figure in ``gbs_top_SS.lib`` is large until the chip's own clock
+latency is set against it. The model leaves out exceptions that name an
+endpoint, which here are the bounds between the two clocks, so a port path that
+one of them covers is timed tighter in the model than in the block.
+
+Parasitics
+----------
+
+The ASAP7 platform carries a single set of extraction rules, and sign-off also
+uses that one set at every corner. Each corner's SPEF is extracted in its own
+session with those rules, so the three files hold the same values, apart from
+the last digit of a few capacitances. The top's SPEF covers the top's own nets,
+and the partition's SPEF goes with each of the four instances.
+
+Hand-off constraints
+--------------------
+
+The project's constraints set each port delay from the clock pin of the
+register nearest the mean clock arrival, through procedures of the sign-off
+command (``/opt/signoff/sdc.tcl``) that a chip flow does not have.
+``scripts/handoff_sdc.tcl`` reads the constraints on the routed layout with its
+parasitics and with SS and FF loaded, the corners that the final stage times,
+so these procedures pick the register nearest the mean at both. ``write_sdc`` then
+writes every constraint with its values and that register resolved, for
+example::
+
+  set_input_delay 478.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {g_engine[2].u_engine.fetched_same_key$_DFFE_PP_/CLK}] [get_ports {in_row[0]}]
+
+The script drops the library name from ``set_driving_cell``, so that the file
+reads at any corner, writes the SRAM derates once instead of once a corner,
+and adds ``set_units -time ps -capacitance fF`` and a header that names the
+generator. The reasons for the exceptions stay in ``constraints/``, which the
+header names. Sign-off times one corner a session and picks the reference
+register at that corner, so its port delays can count from another register.
+At the partition's FF corner the two registers were 1 ps apart in clock
+arrival.
+
+Checks
+------
+
+``make views-check`` reads the views as their users would, in fresh sessions,
+and passes only when every check below passes.
+
+* The abstract and the three timing models of each level are read alone. The
+  abstract and the models must have the same pins with the same directions,
+  and the abstract must have obstructions. The block is placed in an
+  empty die 40 rows wider on every side and timed with the clocks, case
+  analysis, loads and port delays of its functional hand-off constraints. At
+  every corner a setup and a hold path must be found from an input and to an
+  output. Their reference registers are inside the block, so the port delays
+  count from the clock edge at the die port, and the block's insertion delay
+  falls on the die's side. The slacks are therefore printed and not judged.
+* The final netlist of each level is timed with its SPEF and hand-off
+  constraints of each mode at SS, TT and FF, the top's with the partitions by
+  their hand-off models. The worst functional setup and hold over SS and FF must
+  lie within 2 ps of the final stage's, which used the same timer and rules
+  and differs only in its own extraction. Where sign-off's whole run judged the
+  same DEF (``build/signoff/whole/LEVEL/report.json``), the worst setup and hold
+  of each mode must also lie within 2% of the mode's first clock period of
+  sign-off's, the margin that its ``record`` check gives a slack.
+
+On the layouts that sign-off judged in its last whole run the results were as
+follows (setup and hold slack in ps). The final stage prints the partition's
+corners apart and the top's over SS and FF together, and times the functional
+mode only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 22 22 22
+
+   * - level and mode
+     - corner
+     - hand-off constraints
+     - final stage
+     - sign-off
+   * - partition, func
+     - SS
+     - 71.9 / 23.3
+     - 71.9 / 23.3
+     - 77.3 / 23.1
+   * -
+     - FF
+     - 209.5 / 7.8
+     - 210.8 / 7.7
+     - 224.5 / 7.4
+   * -
+     - TT
+     - 175.3 / 12.8
+     -
+     - 194.7 / 12.6
+   * - partition, shift
+     - SS
+     - 4208.9 / 23.3
+     -
+     - 4238.6 / 23.1
+   * -
+     - FF
+     - 4318.5 / 7.8
+     -
+     - 4333.5 / 7.4
+   * -
+     - TT
+     - 4284.3 / 12.8
+     -
+     - 4303.7 / 12.6
+   * - top, func
+     - SS
+     - 33.1 / 23.7
+     - 33.1 / 7.2 (SS and FF)
+     - 28.3 / 23.9
+   * -
+     - FF
+     - 219.6 / 7.2
+     -
+     - 236.9 / 7.8
+   * -
+     - TT
+     - 157.4 / 13.3
+     -
+     - 165.2 / 13.7
+   * - top, shift
+     - SS
+     - 148.7 / 23.7
+     -
+     - 145.0 / 23.9
+   * -
+     - FF
+     - 267.2 / 7.2
+     -
+     - 262.9 / 7.8
+   * -
+     - TT
+     - 224.3 / 13.3
+     -
+     - 219.8 / 13.7
+
+Against the final stage the worst figures agree to 0.1 ps. The partition's FF
+setup, which binds nothing, is 1.3 ps apart, where the two extractions differ on
+a few nets. Against sign-off the worst hold of every corner is within 0.6 ps,
+and the functional setup at SS within 5.4 ps. The larger setup gaps have two
+causes. On the partition, the worst setup paths at FF, at TT and in the shift
+mode end at outputs, whose delays count from the reference register. For setup
+the router's timer takes that register's early clock arrival, with the
+reconvergence credit, and sign-off's timer takes the late one, so these port
+paths read lower here by up to the spread of the register's arrival. Read in
+OpenSTA, the same partition netlist, SPEF and hand-off constraints give 225.3
+ps at FF, against 224.5 ps in sign-off. On the top, the FF gap of 17.3 ps lies
+on a path between registers and comes from sign-off's own extraction and timer.
+
+``make views-bad-inputs`` shows that the checks fail on bad views, in the style
+of ``make bad-inputs``. It takes the top's abstract with its first pin removed,
+which fails with ``views: FAIL pin ahb_haddr[0] is missing from the abstract``,
+and the top's functional constraints with the core clock 5% faster, which fails
+with ``views: FAIL func setup slack -10.4 ps differs from the final stage's 33.1
+ps by more than 2.0 ps``. Both are made from the views just built.
+
+The netlist for LVS is not checked, since sign-off's LVS compares the GDS with
+the layout database and reads no netlist. The check does not compare the SPEF
+of one corner with another, and the shift mode and the TT corner have no figure
+of the final stage to be compared with.
+
+Committed views
+---------------
+
+``views/`` keeps the abstracts, timing models and hand-off constraints of both
+levels, twelve files, each with a header that names its generator. ``make
+views-commit`` copies them from ``build/views/``. The ``[[rebuilt]]`` entries of
+``signoff/gbs_partition.toml`` and ``signoff/gbs_top.toml`` hold them to the ones
+just built, with Liberty figures allowed to differ by 1% or 0.5 ps. After a
+change of either layout, ``make views views-commit`` writes them again, and they
+are committed with the change. ``signoff run signoff/LEVEL.toml --only rebuilt``
+passed 6 of 6 items at both levels on the views above, and two runs of ``make
+views`` from an empty views folder gave identical files.
 
 Flat timing
 ===========

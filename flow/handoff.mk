@@ -51,70 +51,258 @@ bad-inputs: $(PLATFORM)/copied
 	$(call expect_miss,python3 scripts/check_floorplan.py top tests/cases/floorplan/bad_top.def \
 	  $(COUNT_LEFS) tests/cases/floorplan/gbs_partition.lef,floorplan)
 
-# Views of the routed top, one session a corner as for the partition. The
-# SS session also writes the abstract.
-TOP_VIEWS := $(TOP_DIR)/views
-TOP_VIEW_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/gbs_top_$(corner).lib)
-
-$(TOP_VIEW_LIBS): private export PLATFORM_DIR = $(PLATFORM)
-$(TOP_VIEW_LIBS): private export PARTITION_VIEWS := $(PARTITION_VIEWS)
-$(TOP_VIEW_LIBS): private export TOP_SDC := $(TOP_SDC)
-$(TOP_VIEW_LIBS): private export TOP_FINAL_DB = $(TOP_DIR)/6_final.odb
-$(TOP_VIEW_LIBS): private export TOP_SPEF = $(TOP_DIR)/6_final.spef
-$(TOP_VIEW_LIBS): private export CORNER = $(patsubst gbs_top_%.lib,%,$(notdir $@))
-$(TOP_VIEW_LIBS): private export VIEW_LIB = $@
-$(TOP_VIEWS)/gbs_top_SS.lib: private export VIEW_LEF = $(TOP_VIEWS)/gbs_top.lef
-
-$(TOP_VIEW_LIBS): $(TOP_VIEWS)/gbs_top_%.lib: $(TOP_VIEWS)/views.key
-	$(call run_layout,scripts/top_views.tcl,$(TOP_VIEWS)/views_$*.log)
-
-$(TOP_VIEWS)/views.key: FORCE | $(TOP_DIR)/6_final.odb
-	$(call content_key,scripts/top_views.tcl flow/top/corner_libs.tcl $(TOP_SDC) $(TOP_DIR)/6_final.odb \
-	  $(TOP_DIR)/6_final.spef $(PARTITION_VIEWS)/views.key $(BUILD)/platform.key)
-
-# Hand-off views of both levels in one folder
-# Each file is copied from the stage that writes it. The top's Liberty and
-# abstract are the only views that no stage of the flow writes.
+# Hand-off views
+# Each level gets a folder of its own under $(VIEWS_DIR). Sessions of the
+# router write the views into the level's views folder of the build, and make
+# copies them into the hand-off folders, the small ones with a header that
+# names their generator. Each corner runs in a session of its own.
 VIEWS_DIR ?= $(BUILD)/views
-VIEW_SDCS := $(foreach level,gbs_partition gbs_top,$(foreach mode,func shift,$(VIEWS_DIR)/$(level)_$(mode).sdc))
-VIEW_FILES := $(foreach level,gbs_partition gbs_top,$(addprefix $(VIEWS_DIR)/$(level),.gds .lef .v .spef \
-  $(foreach corner,$(TOP_CORNERS),_$(corner).lib))) $(VIEW_SDCS)
+VIEW_CORNERS := $(TOP_CORNERS)
+PARTITION_HANDOFF := $(VIEWS_DIR)/gbs_partition
+TOP_HANDOFF := $(VIEWS_DIR)/gbs_top
+PARTITION_VIEW_WORK := $(PARTITION_DIR)/views
+TOP_VIEW_WORK := $(TOP_DIR)/views
 
-views: $(VIEWS_DIR)/SHA256SUMS
+# The final stage of both levels times SS and FF in one session, and the
+# hand-off constraints resolve their reference pins over the same corners.
+HANDOFF_SDC_CORNERS := SS FF
 
-$(VIEWS_DIR)/SHA256SUMS: $(VIEW_FILES)
-	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)) > SHA256SUMS
-	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES)) | awk '{ printf "views: %-24s %12d bytes\n", $$NF, $$5 }'
+handoff_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .v _lvs.v .lef _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: views views-commit views-check views-bad-inputs
+
+views: $(call handoff_files,gbs_partition) $(call handoff_files,gbs_top)
+	python3 scripts/views_manifest.py $(VIEWS_DIR)
 
 define copy_view
 	@mkdir -p $(dir $@)
 	cp $(1) $@
 endef
 
-$(VIEWS_DIR)/gbs_partition.gds: $(PARTITION_DIR)/6_final.gds
+# Final layout and netlist of each level
+$(PARTITION_HANDOFF)/gbs_partition.gds: $(PARTITION_DIR)/6_final.gds
 	$(call copy_view,$<)
-$(VIEWS_DIR)/gbs_partition.lef: $(PARTITION_VIEWS)/gbs_partition_SS.lib
-	$(call copy_view,$(PARTITION_VIEWS)/gbs_partition.lef)
-$(VIEWS_DIR)/gbs_partition_%.lib: $(PARTITION_VIEWS)/gbs_partition_%.lib
-	$(call copy_view,$<)
-$(VIEWS_DIR)/gbs_partition.v: $(PARTITION_DIR)/6_final.odb
+$(PARTITION_HANDOFF)/gbs_partition.v: $(PARTITION_DIR)/6_final.odb
 	$(call copy_view,$(PARTITION_DIR)/6_final.v)
-$(VIEWS_DIR)/gbs_partition.spef: $(PARTITION_DIR)/6_final.odb
-	$(call copy_view,$(PARTITION_DIR)/6_final.spef)
-
-$(VIEWS_DIR)/gbs_top.gds: $(TOP_DIR)/6_final.gds
+$(TOP_HANDOFF)/gbs_top.gds: $(TOP_DIR)/6_final.gds
 	$(call copy_view,$<)
-$(VIEWS_DIR)/gbs_top.lef: $(TOP_VIEWS)/gbs_top_SS.lib
-	$(call copy_view,$(TOP_VIEWS)/gbs_top.lef)
-$(VIEWS_DIR)/gbs_top_%.lib: $(TOP_VIEWS)/gbs_top_%.lib
-	$(call copy_view,$<)
-$(VIEWS_DIR)/gbs_top.v: $(TOP_DIR)/6_final.odb
+$(TOP_HANDOFF)/gbs_top.v: $(TOP_DIR)/6_final.odb
 	$(call copy_view,$(TOP_DIR)/6_final.v)
-$(VIEWS_DIR)/gbs_top.spef: $(TOP_DIR)/6_final.odb
-	$(call copy_view,$(TOP_DIR)/6_final.spef)
 
-$(VIEW_SDCS): $(VIEWS_DIR)/%.sdc: constraints/%.sdc
+# Netlists for LVS, with supplies, fillers, taps and decaps
+$(PARTITION_HANDOFF)/gbs_partition_lvs.v: private export FINAL_DB = $(PARTITION_DIR)/6_final.odb
+$(TOP_HANDOFF)/gbs_top_lvs.v: private export FINAL_DB = $(TOP_DIR)/6_final.odb
+$(PARTITION_HANDOFF)/gbs_partition_lvs.v $(TOP_HANDOFF)/gbs_top_lvs.v: private export VIEW_LVS_NETLIST = $@
+
+$(PARTITION_HANDOFF)/gbs_partition_lvs.v: $(PARTITION_DIR)/6_final.odb scripts/lvs_netlist.tcl
+	@mkdir -p $(@D) $(PARTITION_VIEW_WORK)
+	$(call run_layout,scripts/lvs_netlist.tcl,$(PARTITION_VIEW_WORK)/lvs_netlist.log)
+
+$(TOP_HANDOFF)/gbs_top_lvs.v: $(TOP_DIR)/6_final.odb scripts/lvs_netlist.tcl
+	@mkdir -p $(@D) $(TOP_VIEW_WORK)
+	$(call run_layout,scripts/lvs_netlist.tcl,$(TOP_VIEW_WORK)/lvs_netlist.log)
+
+# Parasitics of the partition at each corner
+# Its abstract and timing models are the ones that the top's flow writes
+# and reads, so that the chip sees the partition as the top was built with.
+PARTITION_WORK_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEW_WORK)/gbs_partition_$(corner).spef)
+
+$(PARTITION_WORK_SPEFS): private export PLATFORM_DIR = $(PLATFORM)
+$(PARTITION_WORK_SPEFS): private export LEVEL = gbs_partition
+$(PARTITION_WORK_SPEFS): private export CORNER = $(patsubst gbs_partition_%.spef,%,$(notdir $@))
+$(PARTITION_WORK_SPEFS): private export FINAL_DB = $(PARTITION_DIR)/6_final.odb
+$(PARTITION_WORK_SPEFS): private export VIEW_SPEF = $@
+
+$(PARTITION_WORK_SPEFS): $(PARTITION_VIEW_WORK)/gbs_partition_%.spef: $(PARTITION_DIR)/6_final.odb \
+  scripts/level_views.tcl flow/top/corner_libs.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,scripts/level_views.tcl,$(PARTITION_VIEW_WORK)/views_$*.log)
+
+$(PARTITION_HANDOFF)/gbs_partition_%.spef: $(PARTITION_VIEW_WORK)/gbs_partition_%.spef
 	$(call copy_view,$<)
+$(PARTITION_HANDOFF)/gbs_partition.lef: $(PARTITION_VIEWS)/gbs_partition_SS.lib scripts/view_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/view_header.tcl flow/top/partition_views.tcl $(PARTITION_VIEWS)/gbs_partition.lef $@
+$(PARTITION_HANDOFF)/gbs_partition_%.lib: $(PARTITION_VIEWS)/gbs_partition_%.lib scripts/view_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/view_header.tcl flow/top/partition_views.tcl $< $@
+
+# Parasitics, timing models and abstract of the top
+# The SS session also writes the abstract.
+TOP_WORK_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_WORK)/gbs_top_$(corner).lib)
+
+$(TOP_WORK_LIBS): private export PLATFORM_DIR = $(PLATFORM)
+$(TOP_WORK_LIBS): private export PARTITION_VIEWS := $(PARTITION_VIEWS)
+$(TOP_WORK_LIBS): private export LEVEL = gbs_top
+$(TOP_WORK_LIBS): private export CORNER = $(patsubst gbs_top_%.lib,%,$(notdir $@))
+$(TOP_WORK_LIBS): private export FINAL_DB = $(TOP_DIR)/6_final.odb
+$(TOP_WORK_LIBS): private export VIEW_SDC := $(TOP_SDC)
+$(TOP_WORK_LIBS): private export VIEW_LIB = $@
+$(TOP_WORK_LIBS): private export VIEW_SPEF = $(basename $@).spef
+$(TOP_VIEW_WORK)/gbs_top_SS.lib: private export VIEW_LEF = $(TOP_VIEW_WORK)/gbs_top.lef
+
+$(TOP_WORK_LIBS): $(TOP_VIEW_WORK)/gbs_top_%.lib: $(TOP_DIR)/6_final.odb $(PARTITION_VIEW_LIBS) $(TOP_SDC) \
+  scripts/level_views.tcl flow/top/corner_libs.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,scripts/level_views.tcl,$(TOP_VIEW_WORK)/views_$*.log)
+
+$(TOP_HANDOFF)/gbs_top_%.spef: $(TOP_VIEW_WORK)/gbs_top_%.lib
+	$(call copy_view,$(TOP_VIEW_WORK)/gbs_top_$*.spef)
+$(TOP_HANDOFF)/gbs_top.lef: $(TOP_VIEW_WORK)/gbs_top_SS.lib scripts/view_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/view_header.tcl scripts/level_views.tcl $(TOP_VIEW_WORK)/gbs_top.lef $@
+$(TOP_HANDOFF)/gbs_top_%.lib: $(TOP_VIEW_WORK)/gbs_top_%.lib scripts/view_header.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/view_header.tcl scripts/level_views.tcl $< $@
+
+# Standalone constraints of each level and mode
+# The port delays are resolved on the routed layout and its parasitics, so
+# that a chip flow needs none of the sign-off command's procedures.
+HANDOFF_SDCS := $(foreach level,gbs_partition gbs_top,$(foreach mode,func shift,$(VIEWS_DIR)/$(level)/$(level)_$(mode).sdc))
+PARTITION_HANDOFF_SDCS := $(filter $(PARTITION_HANDOFF)/%,$(HANDOFF_SDCS))
+TOP_HANDOFF_SDCS := $(filter $(TOP_HANDOFF)/%,$(HANDOFF_SDCS))
+
+$(HANDOFF_SDCS): private export PLATFORM_DIR = $(PLATFORM)
+$(HANDOFF_SDCS): private export CORNERS = $(HANDOFF_SDC_CORNERS)
+$(HANDOFF_SDCS): private export LEVEL = $(notdir $(@D))
+$(HANDOFF_SDCS): private export MODE = $(patsubst $(notdir $(@D))_%.sdc,%,$(notdir $@))
+$(HANDOFF_SDCS): private export MODE_SDC = constraints/$(notdir $@)
+$(HANDOFF_SDCS): private export SPEF_PATTERN = $(@D)/$(notdir $(@D))_%CORNER%.spef
+$(HANDOFF_SDCS): private export HANDOFF_SDC = $@
+$(PARTITION_HANDOFF_SDCS): private export FINAL_DB = $(PARTITION_DIR)/6_final.odb
+$(TOP_HANDOFF_SDCS): private export FINAL_DB = $(TOP_DIR)/6_final.odb
+$(TOP_HANDOFF_SDCS): private export PARTITION_VIEWS := $(PARTITION_VIEWS)
+
+$(PARTITION_HANDOFF_SDCS): $(PARTITION_HANDOFF)/%.sdc: constraints/%.sdc $(PARTITION_DIR)/6_final.odb \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(PARTITION_HANDOFF)/gbs_partition_$(corner).spef) scripts/handoff_sdc.tcl
+	@mkdir -p $(PARTITION_VIEW_WORK)
+	$(call run_layout,scripts/handoff_sdc.tcl,$(PARTITION_VIEW_WORK)/$*.log)
+
+$(TOP_HANDOFF_SDCS): $(TOP_HANDOFF)/%.sdc: constraints/%.sdc $(TOP_DIR)/6_final.odb $(PARTITION_VIEW_LIBS) \
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(TOP_HANDOFF)/gbs_top_$(corner).spef) scripts/handoff_sdc.tcl
+	@mkdir -p $(TOP_VIEW_WORK)
+	$(call run_layout,scripts/handoff_sdc.tcl,$(TOP_VIEW_WORK)/$*.log)
+
+# Committed small views
+# The abstracts, timing models and hand-off constraints of both levels are
+# kept in views/, and sign-off holds them to the ones just built.
+COMMITTED_VIEWS := $(foreach level,gbs_partition gbs_top,$(addprefix $(VIEWS_DIR)/$(level)/$(level),.lef \
+  _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)))
+
+views-commit: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $(COMMITTED_VIEWS) views/
+
+# Views as the chip reads them
+# Each level's abstract and models are read alone, the block placed in an
+# empty die and timed through its ports at every corner. Its final netlist
+# and SPEF are timed with its hand-off constraints, and the slack is
+# compared with the final stage's and, where sign-off judged the same DEF,
+# with sign-off's.
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+small_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+ABSTRACT_PROBES := $(VIEWS_CHECK_DIR)/gbs_partition_abstract.txt $(VIEWS_CHECK_DIR)/gbs_top_abstract.txt
+
+$(ABSTRACT_PROBES): private export PLATFORM_DIR = $(PLATFORM)
+$(ABSTRACT_PROBES): private export CORNERS = $(VIEW_CORNERS)
+$(ABSTRACT_PROBES): private export LEVEL = $(patsubst %_abstract.txt,%,$(notdir $@))
+$(ABSTRACT_PROBES): private export VIEW_LEF = $(VIEWS_DIR)/$(LEVEL)/$(LEVEL).lef
+$(ABSTRACT_PROBES): private export VIEW_LIB_PATTERN = $(VIEWS_DIR)/$(LEVEL)/$(LEVEL)_%CORNER%.lib
+$(ABSTRACT_PROBES): private export HANDOFF_SDC = $(VIEWS_DIR)/$(LEVEL)/$(LEVEL)_func.sdc
+$(ABSTRACT_PROBES): private export RESULTS = $@
+
+$(ABSTRACT_PROBES): %.txt: scripts/probe_abstract.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,scripts/probe_abstract.tcl,$*.log)
+
+$(VIEWS_CHECK_DIR)/gbs_partition_abstract.txt: $(call small_views,gbs_partition)
+$(VIEWS_CHECK_DIR)/gbs_top_abstract.txt: $(call small_views,gbs_top)
+
+# The top's netlist takes the partitions by their hand-off models.
+PARTITION_SLACK_PROBES := $(foreach mode,func shift,$(VIEWS_CHECK_DIR)/gbs_partition_$(mode)_slack.txt)
+TOP_SLACK_PROBES := $(foreach mode,func shift,$(VIEWS_CHECK_DIR)/gbs_top_$(mode)_slack.txt)
+SLACK_PROBES := $(PARTITION_SLACK_PROBES) $(TOP_SLACK_PROBES)
+
+$(SLACK_PROBES): private export PLATFORM_DIR = $(PLATFORM)
+$(SLACK_PROBES): private export CORNERS = $(VIEW_CORNERS)
+$(PARTITION_SLACK_PROBES): private export LEVEL = gbs_partition
+$(TOP_SLACK_PROBES): private export LEVEL = gbs_top
+$(TOP_SLACK_PROBES): private export PARTITION_VIEWS = $(PARTITION_HANDOFF)
+$(SLACK_PROBES): private export MODE = $(lastword $(subst _, ,$(patsubst %_slack.txt,%,$(notdir $@))))
+$(SLACK_PROBES): private export NETLIST = $(VIEWS_DIR)/$(LEVEL)/$(LEVEL).v
+$(SLACK_PROBES): private export SPEF_PATTERN = $(VIEWS_DIR)/$(LEVEL)/$(LEVEL)_%CORNER%.spef
+$(SLACK_PROBES): private export HANDOFF_SDC = $(VIEWS_DIR)/$(LEVEL)/$(LEVEL)_$(MODE).sdc
+$(SLACK_PROBES): private export RESULTS = $@
+
+$(SLACK_PROBES): %.txt: scripts/probe_handoff_sdc.tcl flow/top/corner_libs.tcl
+	@mkdir -p $(@D)
+	$(call run_layout,scripts/probe_handoff_sdc.tcl,$*.log)
+
+$(PARTITION_SLACK_PROBES): $(call handoff_files,gbs_partition)
+$(TOP_SLACK_PROBES): $(call handoff_files,gbs_top) \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_HANDOFF)/gbs_partition_$(corner).lib)
+
+# $(call check_slack,LEVEL,FOLDER,RESULTS,HANDOFF) judges a level's slack.
+define check_slack
+python3 scripts/check_views.py slack $(1) --results $(3) \
+  --sdc func=$(4)/$(1)_func.sdc shift=$(4)/$(1)_shift.sdc --flow-log $(2)/6_final.log \
+  --flow-corners $(HANDOFF_SDC_CORNERS) --def $(2)/6_final.def --signoff-report $(SIGNOFF_WHOLE_OUT)/$(1)/report.json
+endef
+
+views-check: $(ABSTRACT_PROBES) $(SLACK_PROBES)
+	python3 scripts/check_views.py abstract $(VIEWS_CHECK_DIR)/gbs_partition_abstract.txt --corners $(VIEW_CORNERS)
+	python3 scripts/check_views.py abstract $(VIEWS_CHECK_DIR)/gbs_top_abstract.txt --corners $(VIEW_CORNERS)
+	$(call check_slack,gbs_partition,$(PARTITION_DIR),$(PARTITION_SLACK_PROBES),$(PARTITION_HANDOFF))
+	$(call check_slack,gbs_top,$(TOP_DIR),$(TOP_SLACK_PROBES),$(TOP_HANDOFF))
+
+# The view checks must fail on bad views: the top's abstract with its first
+# pin taken out, and its functional constraints with the first clock 5%
+# faster. Both are made from the views just built, in the check folder.
+BAD_VIEWS := $(VIEWS_CHECK_DIR)/bad
+BAD_ABSTRACT := $(BAD_VIEWS)/gbs_top_abstract.txt
+BAD_SLACK := $(BAD_VIEWS)/gbs_top_func_slack.txt
+
+$(BAD_VIEWS)/gbs_top/gbs_top.lef: $(TOP_HANDOFF)/gbs_top.lef
+	@mkdir -p $(@D)
+	awk '/^  PIN / && !cut { cut = $$2 } cut == "" || done { print; next } /^  END / && $$2 == cut { done = 1 }' $< > $@
+
+$(BAD_VIEWS)/gbs_top/gbs_top_func.sdc: $(TOP_HANDOFF)/gbs_top_func.sdc
+	@mkdir -p $(@D)
+	awk '/^create_clock / && !done { for (i = 1; i < NF; i++) if ($$i == "-period") $$(i + 1) *= 0.95; done = 1 } { print }' \
+	  $< > $@
+
+$(BAD_ABSTRACT): private export PLATFORM_DIR = $(PLATFORM)
+$(BAD_ABSTRACT): private export CORNERS = $(VIEW_CORNERS)
+$(BAD_ABSTRACT): private export LEVEL = gbs_top
+$(BAD_ABSTRACT): private export VIEW_LEF = $(BAD_VIEWS)/gbs_top/gbs_top.lef
+$(BAD_ABSTRACT): private export VIEW_LIB_PATTERN = $(TOP_HANDOFF)/gbs_top_%CORNER%.lib
+$(BAD_ABSTRACT): private export HANDOFF_SDC = $(TOP_HANDOFF)/gbs_top_func.sdc
+$(BAD_ABSTRACT): private export RESULTS = $@
+
+$(BAD_ABSTRACT): $(BAD_VIEWS)/gbs_top/gbs_top.lef $(call small_views,gbs_top) scripts/probe_abstract.tcl
+	$(call run_layout,scripts/probe_abstract.tcl,$(basename $@).log)
+
+$(BAD_SLACK): private export PLATFORM_DIR = $(PLATFORM)
+$(BAD_SLACK): private export CORNERS = $(VIEW_CORNERS)
+$(BAD_SLACK): private export LEVEL = gbs_top
+$(BAD_SLACK): private export MODE = func
+$(BAD_SLACK): private export NETLIST = $(TOP_HANDOFF)/gbs_top.v
+$(BAD_SLACK): private export SPEF_PATTERN = $(TOP_HANDOFF)/gbs_top_%CORNER%.spef
+$(BAD_SLACK): private export HANDOFF_SDC = $(BAD_VIEWS)/gbs_top/gbs_top_func.sdc
+$(BAD_SLACK): private export PARTITION_VIEWS = $(PARTITION_HANDOFF)
+$(BAD_SLACK): private export RESULTS = $@
+
+$(BAD_SLACK): $(BAD_VIEWS)/gbs_top/gbs_top_func.sdc $(call handoff_files,gbs_top) \
+  $(foreach corner,$(VIEW_CORNERS),$(PARTITION_HANDOFF)/gbs_partition_$(corner).lib) scripts/probe_handoff_sdc.tcl
+	$(call run_layout,scripts/probe_handoff_sdc.tcl,$(basename $@).log)
+
+views-bad-inputs: $(BAD_ABSTRACT) $(BAD_SLACK)
+	$(call expect_miss,python3 scripts/check_views.py abstract $(BAD_ABSTRACT) --corners $(VIEW_CORNERS),abstract without a pin)
+	$(call expect_miss,python3 scripts/check_views.py slack gbs_top --results $(BAD_SLACK) \
+	  --sdc func=$(BAD_VIEWS)/gbs_top/gbs_top_func.sdc --flow-log $(TOP_DIR)/6_final.log \
+	  --flow-corners $(HANDOFF_SDC_CORNERS) --def $(TOP_DIR)/6_final.def,constraints with a faster clock)
 
 # Whole sign-off
 # Both levels are built to GDS, the command runs on the partition and then on

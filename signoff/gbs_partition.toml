@@ -54,3 +54,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and are stitched after the first placement"
+
+# The committed abstract, timing models and hand-off constraints equal the
+# ones that make views has just built (make views-commit copies them).
+[[rebuilt]]
+committed = "views/gbs_partition.lef"
+built = "$build/views/gbs_partition/gbs_partition.lef"
+
+[[rebuilt]]
+committed = "views/gbs_partition_*.lib"
+built = "$build/views/gbs_partition/gbs_partition_*.lib"
+
+[[rebuilt]]
+committed = "views/gbs_partition_*.sdc"
+built = "$build/views/gbs_partition/gbs_partition_*.sdc"

@@ -178,3 +178,17 @@ reason = "AHB-Lite inputs that the slave has no use for: burst type, protection,
 module = "gbs_distributor"
 text = ["end else if (stray_sum[32]) begin"]
 reason = "the stray count saturates only after 2^32 - 1 stray rows, over a billion cycles at four rows a cycle, beyond any bench run"
+
+# The committed abstract, timing models and hand-off constraints equal the
+# ones that make views has just built (make views-commit copies them).
+[[rebuilt]]
+committed = "views/gbs_top.lef"
+built = "$build/views/gbs_top/gbs_top.lef"
+
+[[rebuilt]]
+committed = "views/gbs_top_*.lib"
+built = "$build/views/gbs_top/gbs_top_*.lib"
+
+[[rebuilt]]
+committed = "views/gbs_top_*.sdc"
+built = "$build/views/gbs_top/gbs_top_*.sdc"
