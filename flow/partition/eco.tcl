@@ -110,6 +110,12 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# Hold repair slows paths with weaker drivers, and one such driver (an INVx1
+# over 37 um to a hold buffer) broke the slew limit once extracted, so the
+# limits are repaired again after it, with 15% in hand for the difference
+# between the global route's estimate and extraction.
+repair_design -slew_margin 15
+
 # legalization of new and changed cells
 # Every cell that repair left as it was is locked, so that only new, resized
 # and moved cells take free sites and the wires of the others stay valid.
