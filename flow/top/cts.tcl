@@ -57,12 +57,10 @@ lassign [centre [[[$block findInst u_partition_0] findITerm core_clk] getBBox]] 
 lassign [centre [[[$block findInst u_partition_1] findITerm core_clk] getBBox]] east_pin_x
 
 # Core clock sinks
-# The partitions' clock pins get taps of their own. Each SRAM port is clocked
-# through a clock gate of its own in the memory wrappers. Those gates come off
-# the core clock before the tree is built and go onto the register tree
-# afterwards, because the tree builder would give them a tree of their own
-# that arrives far from the registers. Other clock gates and the registers
-# are shared among the taps of the trunk.
+# The partitions' clock pins get taps of their own. Clock gates and registers
+# are shared among the taps of the trunk, the SRAMs' clock gates on taps of
+# their own: each SRAM port is clocked through a clock gate of its own in the
+# memory wrappers, whose sinks arrive a gate and a buffer after the gate.
 proc drives_macro {gate} {
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -75,6 +73,7 @@ proc drives_macro {gate} {
 set core_clock_net [[$block findBTerm core_clk] getNet]
 set partition_pins {}
 set sram_gates {}
+set sram_pins {}
 set gate_pins {}
 set register_pins {}
 foreach iterm [$core_clock_net getITerms] {
@@ -83,14 +82,25 @@ foreach iterm [$core_clock_net getITerms] {
     dict set partition_pins [[$iterm getInst] getName] $iterm
   } elseif {[string match ICG* [$master getName]] && [drives_macro [$iterm getInst]] ne ""} {
     lappend sram_gates [$iterm getInst]
+    lappend sram_pins $iterm
   } elseif {[string match ICG* [$master getName]]} {
     lappend gate_pins $iterm
   } else {
     lappend register_pins $iterm
   }
 }
+# An SRAM clock pin loads 25 fF, far more than a clock gate drives with a
+# sharp edge, so each gate drives its pin through a buffer of its own, and
+# gate and buffer stand beside the pin.
 foreach gate $sram_gates {
-  [$gate findITerm CLK] disconnect
+  set macro_pin [drives_macro $gate]
+  lassign [centre [$macro_pin getBBox]] pin_x pin_y
+  $gate setLocation [expr {round(($pin_x - 3.0) * $dbu)}] [expr {round($pin_y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set buffer clock_sram_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
+  set output [add_clock_buffer $buffer BUFx12f_ASAP7_75t_L $pin_x $pin_y [[$gate findITerm GCLK] getNet]]
+  $macro_pin disconnect
+  $macro_pin connect $output
 }
 
 # Core clock trunk
@@ -161,19 +171,23 @@ proc nearest_node {iterm} {
 
 set register_taps {}
 set gate_taps {}
+set sram_taps {}
 set gate_nodes {}
-foreach {kind pins cell} [list register $register_pins BUFx12f_ASAP7_75t_L gate $gate_pins BUFx6f_ASAP7_75t_L] {
+set sram_nodes {}
+foreach {kind pins cell} [list register $register_pins BUFx12f_ASAP7_75t_L gate $gate_pins BUFx6f_ASAP7_75t_L \
+    sram $sram_pins BUFx6f_ASAP7_75t_L] {
   set members {}
   foreach iterm $pins {
     dict lappend members [nearest_node $iterm] $iterm
   }
   dict for {node iterms} $members {
     lassign [dict get $trunk_nodes $node] x y input
-    set net [add_clock_buffer clock_${kind}_$node $cell [expr {$x + 1.0}] [expr {$y + ($kind eq "gate" ? 1.5 : -1.5)}] $input]
+    set offset [dict get {register -1.5 gate 1.5 sram 3.0} $kind]
+    set net [add_clock_buffer clock_${kind}_$node $cell [expr {$x + 1.0}] [expr {$y + $offset}] $input]
     foreach iterm $iterms {
       connect_pin $iterm $net
-      if {$kind eq "gate"} {
-        dict set gate_nodes [[$iterm getInst] getName] $node
+      if {$kind ne "register"} {
+        dict set ${kind}_nodes [[$iterm getInst] getName] $node
       }
     }
     dict set ${kind}_taps $node $net
@@ -229,7 +243,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set tree_nets [concat [dict values $register_taps] [dict values $gate_taps] $gated_nets \
+set tree_nets [concat [dict values $register_taps] [dict values $gate_taps] [dict values $sram_taps] $gated_nets \
   $fab_register_net $fab_gate_net]
 set tree_net_names [lmap net $tree_nets { $net getName }]
 # TREE_OPTIONS carries the router's own options of the tree builder, such as
@@ -418,7 +432,6 @@ proc above {node} {
 # The target is a stated mean arrival at SS (TOP_CLOCK_TARGET, in ps), so
 # that a small change of placement does not move the whole tree. Delay can
 # only be added, so every group must come out of the tree builder earlier.
-set sram_nodes {}
 set output_registers {}
 set output_groups {}
 set groups [measure_groups]
@@ -553,74 +566,6 @@ for {set round 1} {$round <= 6 && [llength $fab_gated_sinks]} {incr round} {
   detailed_placement
 }
 
-# SRAM clock gates onto the register tree
-# Once the registers are balanced, the SRAM clock gates join their trees. An
-# SRAM clock pin loads 25 fF, far more than a clock gate drives with a sharp
-# edge, so each gate drives its pin through a buffer of its own beside the
-# pins. The gate hangs on a net of the free-running register trees that the
-# clock reaches about 85 ps before the target, which the gate, the buffer
-# and their wire take up, and is trimmed to the registers' arrival like any
-# other group. A near net wins, and one that misses that arrival by less, at
-# 1 ps for each micron.
-estimate_parasitics -placement
-set feeds {}
-dict for {node net} $register_taps {
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver [driver_of $current]
-    set at [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-    lappend feeds [list $current $node {*}[centre [$driver getBBox]] $at]
-    foreach iterm [$current getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [is_repeater $inst]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-}
-foreach gate $sram_gates {
-  set macro_pin [drives_macro $gate]
-  lassign [centre [$macro_pin getBBox]] x y
-  set best ""
-  set best_distance 1e9
-  foreach feed $feeds {
-    lassign $feed net node feed_x feed_y at
-    set distance [expr {abs($x - $feed_x) + abs($y - $feed_y) + abs($target - 85.0 - $at)}]
-    if {$at <= $target - 65.0 && $distance < $best_distance} {
-      set best $feed
-      set best_distance $distance
-    }
-  }
-  lassign $best net node
-  [$gate findITerm CLK] connect $net
-  $gate setLocation [expr {round(($x - 3.0) * $dbu)}] [expr {round($y * $dbu)}]
-  $gate setPlacementStatus PLACED
-  set buffer clock_sram_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-  set output [add_clock_buffer $buffer BUFx12f_ASAP7_75t_L $x $y [[$gate findITerm GCLK] getNet]]
-  $macro_pin disconnect
-  $macro_pin connect $output
-  dict set sram_nodes [$gate getName] $node
-}
-detailed_placement
-puts "timing: [llength $sram_gates] SRAM clock gates on the register tree, each with a buffer of its own"
-
-# SRAM trim, with the registers' trees left as they are
-for {set round 1} {$round <= 3} {incr round} {
-  set groups [measure_groups]
-  learn_pad_delays
-  set added 0
-  dict for {name node} $sram_nodes {
-    lassign [dict get $groups $name] mean least greatest count node input
-    incr added [pad_toward $name $input [expr {$target - $mean}]]
-  }
-  puts "timing: SRAM trim round $round, $added delay buffers added or removed"
-  incr pads $added
-  if {$added == 0} break
-  detailed_placement
-}
-
 # Report of the groups
 set report [open $report_dir/4_cts_clock_groups.rpt w]
 puts $report [format "%-52s %8s %8s %8s %6s" group mean least greatest sinks]
@@ -656,13 +601,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The trees are final: repair leaves every clock buffer and clock net alone.
+# The trees are final: repair leaves every clock buffer, the SRAM clock
+# gates and every clock net alone.
 foreach inst [$block getInsts] {
   if {![is_repeater $inst]} continue
   set output [$inst findITerm Y]
   if {[$output getNet] ne "NULL" && [get_property [get_pins [$inst getName]/Y] is_clock]} {
     $inst setDoNotTouch 1
   }
+}
+foreach gate $sram_gates {
+  $gate setDoNotTouch 1
 }
 
 # Repair with the trees built
