@@ -72,22 +72,22 @@ load_ff = 4.0
 # so these points move with the strap offsets of the power grid script.
 [power]
 sources.VDD = [
-  ["M9", 2.0, 20.0], ["M9", 42.0, 20.0], ["M9", 82.0, 20.0], ["M9", 122.0, 20.0], ["M9", 162.0, 20.0], ["M9", 202.0, 20.0], ["M9", 242.0, 20.0], ["M9", 282.0, 20.0], ["M9", 322.0, 20.0], ["M9", 362.0, 20.0], ["M9", 402.0, 20.0], ["M9", 442.0, 20.0],
-  ["M9", 2.0, 60.0], ["M9", 42.0, 60.0], ["M9", 82.0, 60.0], ["M9", 122.0, 60.0], ["M9", 162.0, 60.0], ["M9", 202.0, 60.0], ["M9", 242.0, 60.0], ["M9", 282.0, 60.0], ["M9", 322.0, 60.0], ["M9", 362.0, 60.0], ["M9", 402.0, 60.0], ["M9", 442.0, 60.0],
-  ["M9", 2.0, 100.0], ["M9", 42.0, 100.0], ["M9", 82.0, 100.0], ["M9", 122.0, 100.0], ["M9", 162.0, 100.0], ["M9", 202.0, 100.0], ["M9", 242.0, 100.0], ["M9", 282.0, 100.0], ["M9", 322.0, 100.0], ["M9", 362.0, 100.0], ["M9", 402.0, 100.0], ["M9", 442.0, 100.0],
-  ["M9", 2.0, 140.0], ["M9", 42.0, 140.0], ["M9", 82.0, 140.0], ["M9", 122.0, 140.0], ["M9", 162.0, 140.0], ["M9", 202.0, 140.0], ["M9", 242.0, 140.0], ["M9", 282.0, 140.0], ["M9", 322.0, 140.0], ["M9", 362.0, 140.0], ["M9", 402.0, 140.0], ["M9", 442.0, 140.0],
-  ["M9", 2.0, 180.0], ["M9", 42.0, 180.0], ["M9", 82.0, 180.0], ["M9", 122.0, 180.0], ["M9", 162.0, 180.0], ["M9", 202.0, 180.0], ["M9", 242.0, 180.0], ["M9", 282.0, 180.0], ["M9", 322.0, 180.0], ["M9", 362.0, 180.0], ["M9", 402.0, 180.0], ["M9", 442.0, 180.0],
-  ["M9", 2.0, 220.0], ["M9", 42.0, 220.0], ["M9", 82.0, 220.0], ["M9", 122.0, 220.0], ["M9", 162.0, 220.0], ["M9", 202.0, 220.0], ["M9", 242.0, 220.0], ["M9", 282.0, 220.0], ["M9", 322.0, 220.0], ["M9", 362.0, 220.0], ["M9", 402.0, 220.0], ["M9", 442.0, 220.0],
-  ["M9", 2.0, 260.0], ["M9", 42.0, 260.0], ["M9", 82.0, 260.0], ["M9", 122.0, 260.0], ["M9", 162.0, 260.0], ["M9", 202.0, 260.0], ["M9", 242.0, 260.0], ["M9", 282.0, 260.0], ["M9", 322.0, 260.0], ["M9", 362.0, 260.0], ["M9", 402.0, 260.0], ["M9", 442.0, 260.0],
+  ["M9", 2.0, 20.0], ["M9", 42.0, 20.0], ["M9", 82.0, 20.0], ["M9", 122.0, 20.0], ["M9", 162.0, 20.0], ["M9", 202.0, 20.0], ["M9", 242.0, 20.0], ["M9", 282.0, 20.0], ["M9", 322.0, 20.0], ["M9", 362.0, 20.0], ["M9", 402.0, 20.0], ["M9", 442.0, 20.0], ["M9", 482.0, 20.0], ["M9", 522.0, 20.0],
+  ["M9", 2.0, 60.0], ["M9", 42.0, 60.0], ["M9", 82.0, 60.0], ["M9", 122.0, 60.0], ["M9", 162.0, 60.0], ["M9", 202.0, 60.0], ["M9", 242.0, 60.0], ["M9", 282.0, 60.0], ["M9", 322.0, 60.0], ["M9", 362.0, 60.0], ["M9", 402.0, 60.0], ["M9", 442.0, 60.0], ["M9", 482.0, 60.0], ["M9", 522.0, 60.0],
+  ["M9", 2.0, 100.0], ["M9", 42.0, 100.0], ["M9", 82.0, 100.0], ["M9", 122.0, 100.0], ["M9", 162.0, 100.0], ["M9", 202.0, 100.0], ["M9", 242.0, 100.0], ["M9", 282.0, 100.0], ["M9", 322.0, 100.0], ["M9", 362.0, 100.0], ["M9", 402.0, 100.0], ["M9", 442.0, 100.0], ["M9", 482.0, 100.0], ["M9", 522.0, 100.0],
+  ["M9", 2.0, 140.0], ["M9", 42.0, 140.0], ["M9", 82.0, 140.0], ["M9", 122.0, 140.0], ["M9", 162.0, 140.0], ["M9", 202.0, 140.0], ["M9", 242.0, 140.0], ["M9", 282.0, 140.0], ["M9", 322.0, 140.0], ["M9", 362.0, 140.0], ["M9", 402.0, 140.0], ["M9", 442.0, 140.0], ["M9", 482.0, 140.0], ["M9", 522.0, 140.0],
+  ["M9", 2.0, 180.0], ["M9", 42.0, 180.0], ["M9", 82.0, 180.0], ["M9", 122.0, 180.0], ["M9", 162.0, 180.0], ["M9", 202.0, 180.0], ["M9", 242.0, 180.0], ["M9", 282.0, 180.0], ["M9", 322.0, 180.0], ["M9", 362.0, 180.0], ["M9", 402.0, 180.0], ["M9", 442.0, 180.0], ["M9", 482.0, 180.0], ["M9", 522.0, 180.0],
+  ["M9", 2.0, 220.0], ["M9", 42.0, 220.0], ["M9", 82.0, 220.0], ["M9", 122.0, 220.0], ["M9", 162.0, 220.0], ["M9", 202.0, 220.0], ["M9", 242.0, 220.0], ["M9", 282.0, 220.0], ["M9", 322.0, 220.0], ["M9", 362.0, 220.0], ["M9", 402.0, 220.0], ["M9", 442.0, 220.0], ["M9", 482.0, 220.0], ["M9", 522.0, 220.0],
+  ["M9", 2.0, 260.0], ["M9", 42.0, 260.0], ["M9", 82.0, 260.0], ["M9", 122.0, 260.0], ["M9", 162.0, 260.0], ["M9", 202.0, 260.0], ["M9", 242.0, 260.0], ["M9", 282.0, 260.0], ["M9", 322.0, 260.0], ["M9", 362.0, 260.0], ["M9", 402.0, 260.0], ["M9", 442.0, 260.0], ["M9", 482.0, 260.0], ["M9", 522.0, 260.0],
 ]
 sources.VSS = [
-  ["M9", 24.5, 20.0], ["M9", 64.5, 20.0], ["M9", 104.5, 20.0], ["M9", 144.5, 20.0], ["M9", 184.5, 20.0], ["M9", 224.5, 20.0], ["M9", 264.5, 20.0], ["M9", 304.5, 20.0], ["M9", 344.5, 20.0], ["M9", 384.5, 20.0], ["M9", 424.5, 20.0], ["M9", 464.5, 20.0],
-  ["M9", 24.5, 60.0], ["M9", 64.5, 60.0], ["M9", 104.5, 60.0], ["M9", 144.5, 60.0], ["M9", 184.5, 60.0], ["M9", 224.5, 60.0], ["M9", 264.5, 60.0], ["M9", 304.5, 60.0], ["M9", 344.5, 60.0], ["M9", 384.5, 60.0], ["M9", 424.5, 60.0], ["M9", 464.5, 60.0],
-  ["M9", 24.5, 100.0], ["M9", 64.5, 100.0], ["M9", 104.5, 100.0], ["M9", 144.5, 100.0], ["M9", 184.5, 100.0], ["M9", 224.5, 100.0], ["M9", 264.5, 100.0], ["M9", 304.5, 100.0], ["M9", 344.5, 100.0], ["M9", 384.5, 100.0], ["M9", 424.5, 100.0], ["M9", 464.5, 100.0],
-  ["M9", 24.5, 140.0], ["M9", 64.5, 140.0], ["M9", 104.5, 140.0], ["M9", 144.5, 140.0], ["M9", 184.5, 140.0], ["M9", 224.5, 140.0], ["M9", 264.5, 140.0], ["M9", 304.5, 140.0], ["M9", 344.5, 140.0], ["M9", 384.5, 140.0], ["M9", 424.5, 140.0], ["M9", 464.5, 140.0],
-  ["M9", 24.5, 180.0], ["M9", 64.5, 180.0], ["M9", 104.5, 180.0], ["M9", 144.5, 180.0], ["M9", 184.5, 180.0], ["M9", 224.5, 180.0], ["M9", 264.5, 180.0], ["M9", 304.5, 180.0], ["M9", 344.5, 180.0], ["M9", 384.5, 180.0], ["M9", 424.5, 180.0], ["M9", 464.5, 180.0],
-  ["M9", 24.5, 220.0], ["M9", 64.5, 220.0], ["M9", 104.5, 220.0], ["M9", 144.5, 220.0], ["M9", 184.5, 220.0], ["M9", 224.5, 220.0], ["M9", 264.5, 220.0], ["M9", 304.5, 220.0], ["M9", 344.5, 220.0], ["M9", 384.5, 220.0], ["M9", 424.5, 220.0], ["M9", 464.5, 220.0],
-  ["M9", 24.5, 260.0], ["M9", 64.5, 260.0], ["M9", 104.5, 260.0], ["M9", 144.5, 260.0], ["M9", 184.5, 260.0], ["M9", 224.5, 260.0], ["M9", 264.5, 260.0], ["M9", 304.5, 260.0], ["M9", 344.5, 260.0], ["M9", 384.5, 260.0], ["M9", 424.5, 260.0], ["M9", 464.5, 260.0],
+  ["M9", 24.5, 20.0], ["M9", 64.5, 20.0], ["M9", 104.5, 20.0], ["M9", 144.5, 20.0], ["M9", 184.5, 20.0], ["M9", 224.5, 20.0], ["M9", 264.5, 20.0], ["M9", 304.5, 20.0], ["M9", 344.5, 20.0], ["M9", 384.5, 20.0], ["M9", 424.5, 20.0], ["M9", 464.5, 20.0], ["M9", 504.5, 20.0],
+  ["M9", 24.5, 60.0], ["M9", 64.5, 60.0], ["M9", 104.5, 60.0], ["M9", 144.5, 60.0], ["M9", 184.5, 60.0], ["M9", 224.5, 60.0], ["M9", 264.5, 60.0], ["M9", 304.5, 60.0], ["M9", 344.5, 60.0], ["M9", 384.5, 60.0], ["M9", 424.5, 60.0], ["M9", 464.5, 60.0], ["M9", 504.5, 60.0],
+  ["M9", 24.5, 100.0], ["M9", 64.5, 100.0], ["M9", 104.5, 100.0], ["M9", 144.5, 100.0], ["M9", 184.5, 100.0], ["M9", 224.5, 100.0], ["M9", 264.5, 100.0], ["M9", 304.5, 100.0], ["M9", 344.5, 100.0], ["M9", 384.5, 100.0], ["M9", 424.5, 100.0], ["M9", 464.5, 100.0], ["M9", 504.5, 100.0],
+  ["M9", 24.5, 140.0], ["M9", 64.5, 140.0], ["M9", 104.5, 140.0], ["M9", 144.5, 140.0], ["M9", 184.5, 140.0], ["M9", 224.5, 140.0], ["M9", 264.5, 140.0], ["M9", 304.5, 140.0], ["M9", 344.5, 140.0], ["M9", 384.5, 140.0], ["M9", 424.5, 140.0], ["M9", 464.5, 140.0], ["M9", 504.5, 140.0],
+  ["M9", 24.5, 180.0], ["M9", 64.5, 180.0], ["M9", 104.5, 180.0], ["M9", 144.5, 180.0], ["M9", 184.5, 180.0], ["M9", 224.5, 180.0], ["M9", 264.5, 180.0], ["M9", 304.5, 180.0], ["M9", 344.5, 180.0], ["M9", 384.5, 180.0], ["M9", 424.5, 180.0], ["M9", 464.5, 180.0], ["M9", 504.5, 180.0],
+  ["M9", 24.5, 220.0], ["M9", 64.5, 220.0], ["M9", 104.5, 220.0], ["M9", 144.5, 220.0], ["M9", 184.5, 220.0], ["M9", 224.5, 220.0], ["M9", 264.5, 220.0], ["M9", 304.5, 220.0], ["M9", 344.5, 220.0], ["M9", 384.5, 220.0], ["M9", 424.5, 220.0], ["M9", 464.5, 220.0], ["M9", 504.5, 220.0],
+  ["M9", 24.5, 260.0], ["M9", 64.5, 260.0], ["M9", 104.5, 260.0], ["M9", 144.5, 260.0], ["M9", 184.5, 260.0], ["M9", 224.5, 260.0], ["M9", 264.5, 260.0], ["M9", 304.5, 260.0], ["M9", 344.5, 260.0], ["M9", 384.5, 260.0], ["M9", 424.5, 260.0], ["M9", 464.5, 260.0], ["M9", 504.5, 260.0],
 ]
 
 # The kit's register-file model has other ports, so both SRAMs use the
