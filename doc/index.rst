@@ -12,4 +12,5 @@ accelerator, built on ASAP7 at 1.15 GHz as four hardened partitions under a top.
    interface
    design_review
    integration
+   memories
    handoff

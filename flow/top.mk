@@ -216,22 +216,36 @@ doc-images: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
 	  > $(PARTITION_DIR)/doc_image.log 2>&1
 
 # Core clock insertion delay and skew over every sink of the routed top, with
-# the partitions timed flat from their own netlist and parasitics
-.PHONY: clock-top
+# the partitions timed flat from their own netlist and parasitics. The limits
+# are judged at SS by clock-top, and clock-top-corners reports TT and FF for
+# the chip's balance with its neighbouring units.
+CLOCK_CORNERS := TT FF
+CLOCK_CORNER_TARGETS := $(addprefix clock-top-,$(CLOCK_CORNERS))
 
-clock-top: private export PLATFORM_DIR = $(PLATFORM)
-clock-top: private export PARTITION_VIEWS := $(PARTITION_VIEWS)
-clock-top: private export TOP_SDC := $(TOP_SDC)
-clock-top: private export TOP_NETLIST = $(TOP_DIR)/6_final.v
-clock-top: private export TOP_SPEF = $(TOP_DIR)/6_final.spef
-clock-top: private export PARTITION_NETLIST = $(PARTITION_DIR)/6_final.v
-clock-top: private export PARTITION_SPEF = $(PARTITION_VIEWS)/gbs_partition.spef
+.PHONY: clock-top clock-top-corners $(CLOCK_CORNER_TARGETS)
+
+clock-top $(CLOCK_CORNER_TARGETS): private export PLATFORM_DIR = $(PLATFORM)
+clock-top $(CLOCK_CORNER_TARGETS): private export PARTITION_VIEWS := $(PARTITION_VIEWS)
+clock-top $(CLOCK_CORNER_TARGETS): private export TOP_SDC := $(TOP_SDC)
+clock-top $(CLOCK_CORNER_TARGETS): private export TOP_NETLIST = $(TOP_DIR)/6_final.v
+clock-top $(CLOCK_CORNER_TARGETS): private export TOP_SPEF = $(TOP_DIR)/6_final.spef
+clock-top $(CLOCK_CORNER_TARGETS): private export PARTITION_NETLIST = $(PARTITION_DIR)/6_final.v
+clock-top $(CLOCK_CORNER_TARGETS): private export PARTITION_SPEF = $(PARTITION_VIEWS)/gbs_partition.spef
+clock-top: private export CORNER = SS
 clock-top: private export INSERTION_LIMIT = 640
 clock-top: private export SKEW_LIMIT = 120
 clock-top: private export REPORT = $(TOP_DIR)/6_final_clock.rpt
 
 clock-top: $(TOP_DIR)/6_final.odb $(PARTITION_VIEWS)/gbs_partition_SS.lib
 	$(call run_layout,scripts/clock_insertion.tcl,$(TOP_DIR)/6_final_clock.log)
+
+clock-top-corners: $(CLOCK_CORNER_TARGETS)
+
+$(CLOCK_CORNER_TARGETS): private export CORNER = $(patsubst clock-top-%,%,$@)
+$(CLOCK_CORNER_TARGETS): private export REPORT = $(TOP_DIR)/6_final_clock_$(patsubst clock-top-%,%,$@).rpt
+
+$(CLOCK_CORNER_TARGETS): clock-top-%: $(TOP_DIR)/6_final.odb $(PARTITION_VIEWS)/gbs_partition_%.lib
+	$(call run_layout,scripts/clock_insertion.tcl,$(TOP_DIR)/6_final_clock_$*.log)
 
 # Own checks of the placed top: floorplan and scan targets, and no netlist,
 # DEF or GDS of either level that names the withdrawn macro

@@ -9,7 +9,12 @@ set views $::env(PARTITION_VIEWS)
 if {$flat} {
   unset ::env(PARTITION_VIEWS)
 }
-set ::env(CORNER) SS
+# The specification states its insertion and skew limits at SS, so other
+# corners are reported for the chip's balance and not judged.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set judged [expr {$corner eq "SS"}]
+set ::env(CORNER) $corner
+unset -nocomplain ::env(CORNERS)
 source [file dirname [info script]]/../flow/top/corner_libs.tcl
 source [file dirname [info script]]/../flow/top/partition_tree.tcl
 
@@ -49,7 +54,7 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   lappend sinks [list $name $level $arrival $arrival]
 }
 if {!$flat} {
-  lassign [partition_clock_tree_path $views/gbs_partition_SS.lib] slews least greatest
+  lassign [partition_clock_tree_path $views/gbs_partition_$corner.lib] slews least greatest
   foreach partition $partitions {
     set pin [get_pins $partition/core_clk]
     set arrival [get_property $pin arrival_max_rise]
@@ -62,7 +67,7 @@ if {!$flat} {
 # Figures by level and over all sinks
 set failures {}
 set report [open $::env(REPORT) w]
-puts $report "core clock insertion delay at SS, no derates, partitions [expr {$flat ? "flat from their netlist and parasitics" : "by their timing view"}]"
+puts $report "core clock insertion delay at $corner, no derates, partitions [expr {$flat ? "flat from their netlist and parasitics" : "by their timing view"}]"
 puts $report [format "%-16s %8s %10s %10s %8s" level sinks "least ps" "latest ps" "skew ps"]
 foreach level [concat top $partitions] {
   set members [lsearch -all -inline -index 1 $sinks $level]
@@ -89,17 +94,23 @@ foreach sink [lrange [lsort -real -increasing -index 2 $sinks] 0 9] {
   puts $report [format "  %8.1f  %s" [lindex $sink 2] [lindex $sink 0]]
 }
 
-if {$high > $::env(INSERTION_LIMIT)} {
+if {$judged && $high > $::env(INSERTION_LIMIT)} {
   lappend failures [format "insertion delay %.1f ps over %s ps" $high $::env(INSERTION_LIMIT)]
 }
-if {$skew > $::env(SKEW_LIMIT)} {
+if {$judged && $skew > $::env(SKEW_LIMIT)} {
   lappend failures [format "skew %.1f ps over %s ps" $skew $::env(SKEW_LIMIT)]
 }
-set verdict [expr {[llength $failures] ? "FAIL: [join $failures {, }]" : "PASS"}]
+if {[llength $failures]} {
+  set verdict "FAIL: [join $failures {, }]"
+} elseif {$judged} {
+  set verdict PASS
+} else {
+  set verdict "not judged, limits apply at SS"
+}
 puts $report "\n$verdict"
 close $report
-puts [format "timing: core clock insertion %.1f to %.1f ps, skew %.1f ps over %d sinks, %s" \
-  $low $high $skew [llength $sinks] $verdict]
+puts [format "timing: core clock insertion at %s %.1f to %.1f ps, skew %.1f ps over %d sinks, %s" \
+  $corner $low $high $skew [llength $sinks] $verdict]
 if {[llength $failures]} {
   exit 1
 }
