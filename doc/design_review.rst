@@ -324,3 +324,72 @@ enable (core-clock registers, never a macro output or an input port), glitches
 on an enable while the clock is high (the latch is closed), every use of read
 data in the RTL (each in the cycle after a read), scan shift and capture, both
 resets, and the two-port collision rule.
+
+Review of the first full pass
+=============================
+
+The first full pass (layouts of commit 3349168, whole sign-off runs of 9adba0d
+and 7cf0f7e) was reviewed against the requirements once the locked limits moved
+power and static drop to SS. Each row names the report that showed the fault
+and the run that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Every SRAM clock pin toggles in every cycle. The partition's power check
+       at SS read 165.7 mW with 156.6 mW in macros, and its drop 1.259%
+       against the 1% share, where a bucket bank sees about one access in
+       sixteen cycles.
+     - serious
+     - Each macro clock pin is gated per access in the memory wrappers
+       (63ea317, review M1 to M9). The partition reads 55.9 mW and 0.399%.
+     - ``runs/memory_clock_gating.rst``, sign-off ``power`` and ``ir``
+   * - P2
+     - The top's grid did not reach its loads. The west strip's register
+       files read 10.5 to 12.7% through six M5-to-M6 vias each and M7 straps
+       21.6 um apart, and each partition's current entered the analysis on one
+       line of nodes, 15.4% in all against the 2% share.
+     - serious
+     - Each SRAM has M6 and M7 straps of its own, and M8 and M9 straps stand
+       5 um apart, with a stack onto every partition strap pin every 5 um. The
+       partitions' one-line load is a fault of the analysis, listed as a
+       ``tool:`` row, with ``make ir-partition-load`` standing in.
+     - ``runs/top_power_grid.rst``, sign-off ``ir``,
+       ``make ir-partition-load``
+   * - P3
+     - The top's whole run caught 25 of 30 mutants against the bar of 26,
+       because its equivalence proofs (about 17 GB each) were killed for memory
+       while the DRC deck ran beside them. From the bench alone the top catches
+       25 of 30.
+     - moderate
+     - The interface now states when the top raises a partition's
+       ``out_ready`` again after a stall, and the bench holds the eleven lines
+       held on the path to the 16 cycles derived from it, which catches the
+       skid's arrivals survivor (19 cycles). The other survivors change only
+       behaviour that the interface leaves free (packer order) or that cannot
+       reach a port. Run alone the top's check reads 27 of 30 with a peak of
+       17.2 GB in its proof step.
+     - sign-off ``mutants`` in the whole run, ``+test=backpressure``
+   * - P4
+     - The top's clock balance target was the latest gated group's mean, so a
+       small change of placement moved the partition taps by about 15 ps
+       between similar layouts.
+     - moderate
+     - The target is a stated 560 ps at SS (``TOP_CLOCK_TARGET`` in
+       ``flow/top.mk``), and the tree stage stops if a group comes later.
+     - ``make clock-top``, ``build/gbs_top/4_cts_clock_groups.rpt``
+   * - P5
+     - The top's tree stage read -3.4 ps at SS (-43.8 ps once the SRAM gates
+       were in). The port reset synchronizer of the row ingress reached the
+       ``row_ready`` gate only after the repeaters of its unit-wide clear.
+     - moderate
+     - Placement gives the port gate the synchronizer's output through a cell
+       of its own beside the pin, and puts the other loads behind a buffer.
+     - stage check of ``4_cts.log`` in CI (+5.3 ps at SS)

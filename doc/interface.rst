@@ -318,6 +318,40 @@ four entries of room remain. The partition can still send a line in each of the
 three cycles after its pin register shows ``out_ready`` low, and the top keeps a
 four-entry skid for each partition to take them.
 
+Restart after a stall
+~~~~~~~~~~~~~~~~~~~~~
+
+The top raises a partition's ``out_ready`` as soon as the partition's skid has
+room for every line that can still arrive. At each rising edge it adds up the
+lines in the skid after that edge, one line if ``out_ready`` was high in the
+last or second-last cycle before the edge, one line if it was high in the
+second-last or third-last cycle, and two lines for the level that the edge
+sets. ``out_ready`` is high in the next cycle when the sum is at most four. The
+count allows a line to reach the skid three or four edges after the edge that
+set ``out_ready`` high.
+
+Once ``out_ready`` has been low for three cycles, only the two lines of the new
+level are left in the count, so ``out_ready`` rises at the first edge after which
+the skid holds two lines or fewer. During a long stall of ``line_ready`` the skid
+therefore fills to three lines and waits. Let T be the edge at which the first
+line is taken when ``line_ready`` rises again. The merge moves the oldest line of
+the skid into its queue at T+1, and ``out_ready`` rises at that same edge.
+
+A long stall leaves eleven lines of one partition on the way to the line port:
+one in the line register, three in the merge queue, three in the skid and four
+in the partition's output queue. The merge reads a descriptor for every line
+that it grants. A descriptor memory serves no read in the cycle before it takes
+a write-back, which comes two cycles after the grant, so a partition that sends
+alone is granted at most twice in four cycles, at T+1, T+2, T+5, T+6 and so on.
+A granted line is taken three cycles after its grant while ``line_ready`` stays
+high. With ``out_ready`` high from T+1, the partition's four queued lines reach
+the skid at T+4, T+5, T+9 and T+10, each before its grant, and the eleven lines
+are taken at T to T+5, T+8, T+9, T+12, T+13 and T+16. As long as ``line_ready``
+stays high, the other partitions send nothing and no register access holds the
+descriptor table, the eleventh line is therefore taken at most 16 cycles after
+the first. The lines after these wait for the tail pipeline, which resumes once
+the output queue has room, and their timing depends on the rows.
+
 Registers
 =========
 

@@ -260,6 +260,7 @@ module gbs_tb;
   bit       order_watch;
   int       line_partitions [$];
   int       line_buckets [$];
+  longint   line_cycles [$];
   bit [511:0] held_data;
   bit [7:0]   held_keep;
   bit [39:0]  held_addr;
@@ -300,6 +301,7 @@ module gbs_tb;
       if (order_watch) begin
         line_partitions.push_back(gbs_scoreboard::region_bucket(line_addr) / 128);
         line_buckets.push_back(gbs_scoreboard::region_bucket(line_addr));
+        line_cycles.push_back(cycle);
       end
       lines_counted++;
       last_line_cycle = cycle;
@@ -1856,11 +1858,16 @@ module gbs_tb;
 
   // A long stall fills the path from one partition to the line port, with the
   // merge, the partition's skid and its output queue full and the tail pipeline
-  // waiting behind them. Every line must still come out whole once line_ready
-  // rises. How soon the lines restart is not specified, so it is not judged.
+  // waiting behind them. The top raises out_ready as soon as the skid has room
+  // for every line that can still arrive, and the interface bounds from that
+  // rule how soon the lines held on the path leave once line_ready rises.
+  localparam int STALL_LINES = 11;
+  localparam int STALL_RECOVERY_CYCLES = 16;
+
   task automatic check_stall_recovery();
     int buckets [$];
     row_t rows [$];
+    longint span;
 
     for (int p = 0; p < 4; p++) begin
       buckets.push_back(128 * p + rng.below(128));
@@ -1876,6 +1883,19 @@ module gbs_tb;
       end
       add_rows(rows, 1'b0, PACK_DENSE, GAP_NONE);
       set_ready_plan(1'b0, 600);
+      line_cycles.delete();
+      order_watch = 1'b1;
+      while (line_cycles.size() < STALL_LINES) begin
+        @(posedge core_clk);
+      end
+      order_watch = 1'b0;
+      span = line_cycles[STALL_LINES - 1] - line_cycles[0];
+      $display("backpressure: partition %0d sent %0d lines in %0d cycles after a long stall", p,
+               STALL_LINES, span);
+      if (span > STALL_RECOVERY_CYCLES) begin
+        fail($sformatf("partition %0d took %0d cycles for its first %0d lines after a long stall, limit %0d",
+                       p, span, STALL_LINES, STALL_RECOVERY_CYCLES));
+      end
       drain("stall recovery", 20000);
     end
     add_beat('0, 4'b0000, 1'b1, 0);
