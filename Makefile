@@ -16,6 +16,7 @@ include flow/partition.mk
 include flow/top.mk
 include tb/netlist.mk
 include flow/handoff.mk
+include flow/ir_check.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -313,7 +313,7 @@ views-bad-inputs: $(BAD_ABSTRACT) $(BAD_SLACK)
 SIGNOFF_WHOLE_OUT ?= $(BUILD)/signoff/whole
 SIGNOFF_MISSED := $(SIGNOFF_WHOLE_OUT)/missed
 SIGNOFF_SCRIPTS := check-partition check-top clock-top flat-timing counts scan-sim-partition scan-sim-top \
-  reset-sim-partition reset-sim-top
+  reset-sim-partition reset-sim-top ir-partition-load bad-inputs-ir reset-sweep views-check
 
 define signoff_level
 	@$(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WHOLE_OUT)/$(1) \
