@@ -148,3 +148,48 @@ record says what was read and decided.
      - 0
      - 0
      - 9,453
+   * - memory_clock_gating partition
+     - partition, 9fc616a
+     - final, power and IR
+     - +42.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - -
+   * - top_power_grid trial
+     - top, 0316197
+     - final, power and IR
+     - +29.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - -
+   * - eco_stage trial
+     - both, 4bd066c
+     - ECO, final
+     - +72.3 / +33.4
+     - 0
+     - +10.2 / +11.9
+     - 0
+     - 0
+     - -
+   * - signoff partition
+     - partition, 3c7c292
+     - whole sign-off, PASS
+     - +47.3 (sign-off)
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,526
+   * - signoff top
+     - top, 9a0b9be
+     - whole sign-off, OPEN (IR, tool)
+     - +63.7 (sign-off)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 9,541

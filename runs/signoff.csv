@@ -6,18 +6,18 @@ gbs_partition,bench_pass1_start_ns,15405.2
 gbs_partition,bench_pass2_address_order_rows_per_cycle,0.529
 gbs_partition,bench_pass2_bucket_cycles,1586
 gbs_partition,bench_pass2_interleaved_rows_per_cycle,1.726
-gbs_partition,cell_area_um2,8329.71
-gbs_partition,core_area_um2,24185.1
-gbs_partition,die_area_um2,24185.1
+gbs_partition,cell_area_um2,8525.96
+gbs_partition,core_area_um2,24239.5
+gbs_partition,die_area_um2,24239.5
 gbs_partition,excepted_endpoints,0
 gbs_partition,exceptions,2
-gbs_partition,hold_slack_ns,0.007417
+gbs_partition,hold_slack_ns,0.010862
 gbs_partition,period_ns,0.869
-gbs_partition,power_mw,166.849
-gbs_partition,setup_slack_ns,0.077341
-gbs_partition,synth_cells,45463
-gbs_partition,timed_endpoints,50832
-gbs_partition,wire_length_um,499972
+gbs_partition,power_mw,55.9648
+gbs_partition,setup_slack_ns,0.047285
+gbs_partition,synth_cells,46071
+gbs_partition,timed_endpoints,50916
+gbs_partition,wire_length_um,520206
 gbs_top,bench_pass1_end_ns,23050.7
 gbs_top,bench_pass1_end_to_end_rows_per_cycle,3.724
 gbs_top,bench_pass1_rows_per_cycle,4
@@ -25,16 +25,16 @@ gbs_top,bench_pass1_start_ns,15405.2
 gbs_top,bench_pass2_address_order_rows_per_cycle,0.529
 gbs_top,bench_pass2_bucket_cycles,1586
 gbs_top,bench_pass2_interleaved_rows_per_cycle,1.726
-gbs_top,cell_area_um2,9453.48
-gbs_top,core_area_um2,143274
-gbs_top,die_area_um2,143274
+gbs_top,cell_area_um2,9540.63
+gbs_top,core_area_um2,143496
+gbs_top,die_area_um2,143496
 gbs_top,excepted_endpoints,576
 gbs_top,exceptions,14
-gbs_top,hold_slack_ns,0.007778
+gbs_top,hold_slack_ns,0.011901
 gbs_top,max_delays_ns,0.869
 gbs_top,period_ns,0.869
-gbs_top,power_mw,812.795
-gbs_top,setup_slack_ns,0.02829
-gbs_top,synth_cells,25218
-gbs_top,timed_endpoints,53990
-gbs_top,wire_length_um,1.1829e+06
+gbs_top,power_mw,268.754
+gbs_top,setup_slack_ns,0.063673
+gbs_top,synth_cells,25266
+gbs_top,timed_endpoints,54058
+gbs_top,wire_length_um,1.17027e+06
