@@ -332,6 +332,7 @@ Counted targets
 targets that the sign-off command does not measure. The chip counts four
 partitions and the top. Fillers, taps and decaps are left out of every count,
 while taps take their row area in the utilization, as in the floorplan check.
+The figures below are from the layouts of 7607afb.
 
 .. list-table::
    :header-rows: 1
@@ -342,22 +343,22 @@ while taps take their row area in the utilization, as in the floorplan check.
      - measured
    * - instances, chip
      - about 280,000, read as within 10%, judged on the final layout
-     - 263,778 final (240,959 placed, before the clock trees and repair)
+     - 277,007 final (246,210 placed, before the clock trees and repair)
    * - instances, partition and top
      - no limit of their own
-     - 51,715 and 56,918 final
+     - 54,288 and 59,855 final
    * - macros
      - 24 a partition, 18 at the top, 114 in all
      - 24, 18 and 114, placed and final
    * - SLVT share of instances
      - at most 25% at each level and over the chip
-     - 2.7% partition, 15.1% top, 5.3% chip (final)
+     - 1.9% partition, 10.5% top, 3.7% chip (final)
    * - partition utilization
      - 62% as placed, 57 to 67%
-     - 60.0% placed, 62.0% final
+     - 59.9% placed, 63.2% final
    * - outline
      - about 2:1 (1.8 to 2.2), long side east-west
-     - 522.3 x 274.3 um, 1.90 to 1
+     - 523.1 x 274.3 um, 1.91 to 1
 
 Each own check is seen to fail on a bad input. ``make bad-inputs`` runs the
 counts on ``tests/cases/counts/``, the withdrawn-macro check on

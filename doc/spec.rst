@@ -728,7 +728,7 @@ lower pair is moved up by whole M4 pitches until it does (0.144 um, which leaves
    * - width
      - about 515 um, west strip 62 + partition 205 + channel 12 + partition
        205 + east strip 30 = 514 um
-     - 522.3 um, west strip 62.0, two partitions of 191.81, channel 12.0 and
+     - 523.1 um, west strip 62.0, two partitions of 192.24, channel 12.0 and
        east strip 64.6 um
    * - height
      - about 256 um, partition 122 + channel 12 + partition 122 = 256 um
@@ -736,7 +736,7 @@ lower pair is moved up by whole M4 pitches until it does (0.144 um, which leaves
        about 5 um at the north and south edges, rounded up to whole rows
    * - shape
      - 2:1
-     - 1.90:1
+     - 1.91:1
    * - west strip
      - about 62 um, 16 FIFO macros as four columns of four, 4 x 8.36 = 33.4 um,
        with the pin channels and their hold buffers, the ingress and the
@@ -929,10 +929,11 @@ a partition at 24. ``ENGINES`` therefore stays at 3. The sign-off run fits about
 above about 105,000 synthesized cells cannot be signed off here. Only in that
 case may ``ENGINES`` go below its range.
 
-As placed, the four partitions and the top come to 242,996 instances before the
-clock trees and repair, and to 265,443 once routed (fillers, taps and decaps left
+As placed, the four partitions and the top come to 246,210 instances before the
+clock trees and repair, and to 277,007 once routed (fillers, taps and decaps left
 out), within 10% of the 280,000 of the plan (``make counts`` on the layouts of
-``runs/top_routing.rst``, round 3). Nothing is added to reach the estimate.
+7607afb, with the macro clocks gated and the ECO stage). Nothing is added to
+reach the estimate.
 
 RTL freeze
 ==========
