@@ -279,13 +279,14 @@ proc tree_below {net} {
 }
 
 # Balance
-# Every group of sinks is brought to the latest mean arrival of all groups at
-# SS, without derates: the partitions' registers by the arrival at their pin
-# plus the middle of the view's clock tree path, the free-running registers
-# of each tap, and the registers of each clock gate. Delay goes as far up the
-# trunk as every group below can take it, so that registers far apart still
-# share most of their clock path and lose little to derates. What is left is
-# made up ahead of each tap buffer or clock gate.
+# Every group of sinks is brought to the stated mean arrival at SS, without
+# derates: the partitions' registers by the arrival at their pin plus the
+# middle of the view's clock tree path, the free-running registers of each
+# tap, the registers of each clock gate and the SRAM pin behind each SRAM
+# clock gate. Delay goes as far up the trunk as every group below can take
+# it, so that registers far apart still share most of their clock path and
+# lose little to derates. What is left is made up ahead of each tap buffer or
+# clock gate.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_timing_derate -cell_delay -early 1.0 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
