@@ -322,8 +322,11 @@ On the final layouts (``make flat-timing`` at 8641796, the layouts of
 Every path meets setup and hold at all three corners, port paths included. The
 worst hold inside a partition is 11.0 ps at FF, against 10.9 ps for the
 partition timed alone by sign-off, so the 8 ps hold margin that the partition's
-flow keeps for flat timing was not needed on this layout. Only the functional
-mode is timed flat; the shift mode is judged by each level's sign-off.
+flow keeps for flat timing was not needed on this layout. ``make
+flat-timing-shift`` (part of ``make flat-timing``) times the shift mode flat at
+SS and FF with the shift constraints: setup +459.0 and +651.9 ps between
+registers, hold +30.3 and +11.0 ps between registers and +9.7 ps at the worst
+port, on the same layouts.
 
 Counted targets
 ===============

@@ -26,6 +26,27 @@ $(FLAT_TARGETS): private export REPORT = $(TOP_DIR)/6_final_flat_$(patsubst flat
 $(FLAT_TARGETS): flat-timing-%: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
 	$(call run_layout,scripts/flat_timing.tcl,$(TOP_DIR)/6_final_flat_$*.log)
 
+# The shift mode at the slow and the fast corner, with the shift constraints
+FLAT_SHIFT_CORNERS := SS FF
+FLAT_SHIFT_TARGETS := $(addprefix flat-timing-shift-,$(FLAT_SHIFT_CORNERS))
+
+.PHONY: flat-timing-shift $(FLAT_SHIFT_TARGETS)
+
+flat-timing: flat-timing-shift
+flat-timing-shift: $(FLAT_SHIFT_TARGETS)
+
+$(FLAT_SHIFT_TARGETS): private export PLATFORM_DIR = $(PLATFORM)
+$(FLAT_SHIFT_TARGETS): private export CORNER = $(patsubst flat-timing-shift-%,%,$@)
+$(FLAT_SHIFT_TARGETS): private export TOP_SDC := $(TOP_SHIFT_SDC)
+$(FLAT_SHIFT_TARGETS): private export TOP_NETLIST = $(TOP_DIR)/6_final.v
+$(FLAT_SHIFT_TARGETS): private export TOP_SPEF = $(TOP_DIR)/6_final.spef
+$(FLAT_SHIFT_TARGETS): private export PARTITION_NETLIST = $(PARTITION_DIR)/6_final.v
+$(FLAT_SHIFT_TARGETS): private export PARTITION_SPEF = $(PARTITION_DIR)/6_final.spef
+$(FLAT_SHIFT_TARGETS): private export REPORT = $(TOP_DIR)/6_final_flat_shift_$(patsubst flat-timing-shift-%,%,$@).rpt
+
+$(FLAT_SHIFT_TARGETS): flat-timing-shift-%: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
+	$(call run_layout,scripts/flat_timing.tcl,$(TOP_DIR)/6_final_flat_shift_$*.log)
+
 # Instances, macros and SLVT share of each level and of the chip, the
 # partition's utilization and the top's outline, as placed and final
 COUNT_LEFS = $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
