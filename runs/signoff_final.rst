@@ -41,5 +41,10 @@ the gather register.
 
 The DRC deck ran on 52 of the partition's 260 windows and 297 of the top's
 1,484, as sign-off draws them, and found nothing beyond the stock blocks'
-rules. Not run: ``signoff run --release`` of the top, which cannot pass with
-an open item.
+rules.
+
+``signoff run signoff/gbs_partition.toml --release`` on a clean checkout of
+f9a96fc ended ``SIGNOFF PASS`` with 30 checks passed, its ``record`` check
+holding the 21 recorded figures of the partition. Not run: ``signoff run
+--release`` of the top, which cannot pass with an open item, and ``make
+signoff`` from a clean checkout with an empty build folder.
