@@ -813,8 +813,11 @@ Power grid
 
 The partition grid has M1 and M2 rails and M5 straps, which are also its supply
 pins and cross the macros' M4 supply bars. The top's grid has rails and M5 to M7
-straps over its own cells, and M8 and M9 straps over everything, dropping to the
-partitions' M5 pins. The chip grid feeds the M9 straps at points 40 um apart.
+straps over its own cells, M6 and M7 straps over each SRAM, and M8 and M9
+straps over everything, 1.5 um wide and 5 um apart for each net. The
+M8 straps drop to the partitions' M5 pins through a via stack at every
+crossing. The chip grid feeds the M9 straps at points 40 um apart over the
+whole outline.
 
 The static drop limit is 3% per rail. A cell in a partition sees the drop of the
 top grid down to the partition's M5 pins plus the partition's own drop from those
@@ -822,8 +825,13 @@ pins, because the two grids are in series. The limit is therefore shared as 1%
 inside a partition and 2% at the top, which carries the current of all four
 partitions over the longer distances. The drop is computed with 2.5 mW for each
 active 256x64 macro and 1.5 mW for each 64x64 two-port macro, which is 42 mW of
-macro power in each partition and 29 mW at the top. Logic power comes from the
-activity of the sustained workload run.
+macro power in each partition and 29 mW at the top. Sign-off adds the macros'
+Liberty clock-pin power to those figures, which per-access gating keeps small
+(`Memory clocks`_). Logic power comes from the activity of the sustained
+workload run. The sign-off analysis of the top draws each partition's whole
+current on one line of nodes across its strap pins, so the top's share is also
+judged with the partitions' current at their strap pins, as each partition's
+own analysis draws it (``make ir-partition-load``).
 
 Scan
 ====
