@@ -230,8 +230,8 @@ constraints read 25 ps more than sign-off, were not traced path by path.
 of ``make bad-inputs``. It takes the top's abstract with its first pin removed,
 which fails with ``views: FAIL pin ahb_haddr[0] is missing from the abstract``,
 and the top's functional constraints with the core clock 5% faster, which fails
-with ``views: FAIL func setup slack -10.4 ps differs from the final stage's 33.1
-ps by more than 2.0 ps``. Both are made from the views just built.
+with ``views: FAIL func setup slack 12.4 ps differs from the final stage's 55.8
+ps by more than 2.0 ps`` on the final layouts. Both are made from the views just built.
 
 The netlist for LVS is not checked, since sign-off's LVS compares the GDS with
 the layout database and reads no netlist. The check does not compare the SPEF
