@@ -122,7 +122,7 @@ $(PARTITION_DIR)/5_eco.odb: $(PARTITION_DIR)/eco.key
 	@grep -E '^eco:' $(PARTITION_DIR)/5_eco.log
 
 $(PARTITION_DIR)/eco.key: FORCE | $(PARTITION_DIR)/5_route.odb
-	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/partition/eco.tcl $(PARTITION_DIR)/5_route.odb)
+	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/common/eco.tcl flow/partition/eco.tcl $(PARTITION_DIR)/5_route.odb)
 
 # Filler, final database, DEF and netlist, extracted timing, and the GDS.
 # The memory macros ship an abstract only, so they stay empty cells in the

@@ -168,7 +168,7 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/eco.key
 	@grep -E '^eco:' $(TOP_DIR)/5_eco.log
 
 $(TOP_DIR)/eco.key: FORCE | $(TOP_DIR)/5_route.odb
-	$(call content_key,$(TOP_LAYOUT_COMMON) flow/top/eco.tcl $(TOP_DIR)/5_route.odb,$(TOP_ROUTE_SETTINGS))
+	$(call content_key,$(TOP_LAYOUT_COMMON) flow/common/eco.tcl flow/top/eco.tcl $(TOP_DIR)/5_route.odb,$(TOP_ROUTE_SETTINGS))
 
 # Fill, final database, DEF, netlist and parasitics, then the GDS
 final-top: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.png

@@ -19,42 +19,7 @@ proc extracted_timing {spef} {
   }
 }
 
-proc router_violations {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-  return $count
-}
-
-# Prints the figures of one side of the ECO and returns the count of broken
-# slew, capacitance and fanout limits.
-proc report_figures {side router} {
-  foreach corner [sta::scenes] {
-    set name [$corner name]
-    puts [format "eco: %s, %s worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" $side $name \
-      [sta::worst_slack -max -scene $name] [sta::total_negative_slack -max -scene $name] [sta::worst_slack -min -scene $name]]
-  }
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  puts "eco: $side, $slew slew, $capacitance capacitance and $fanout fanout violations, $router router violations"
-  return [expr {$slew + $capacitance + $fanout}]
-}
-
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
+source $flow_dir/../common/eco.tcl
 
 # figures before
 # The routed wires are extracted as in the final stage. Extraction leaves the
@@ -92,16 +57,7 @@ if {!$faults} {
 }
 
 # state before repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+lassign [eco_snapshot $block] cells_before pins_before
 
 # repair
 set_routing_layers -signal M2-M5 -clock M4-M5
@@ -116,64 +72,9 @@ repair_timing -hold -hold_margin $hold_margin
 # between the global route's estimate and extraction.
 repair_design -slew_margin 15
 
-# legalization of new and changed cells
-# Every cell that repair left as it was is locked, so that only new, resized
-# and moved cells take free sites and the wires of the others stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [cell_state $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+eco_legalize $block $cells_before
 
-# wires of changed nets
-# A net keeps its wire only if its pins are the same pins of cells that
-# neither moved nor changed size.
-set added 0
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-  } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
-    incr changed
-  } else {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set touched $name $net
-  }
-}
-set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: repair added $added cells, removed $removed and resized or moved $changed,\
-  [dict size $touched] nets changed, $destroyed of them still wired"
+eco_destroy_changed_wires $block $cells_before $pins_before
 
 # route
 global_route -end_incremental
