@@ -332,13 +332,17 @@ views-bad-inputs: $(BAD_ABSTRACT) $(BAD_SLACK)
 # target fails unless the command says SIGNOFF PASS at both levels and every
 # script passes.
 SIGNOFF_WHOLE_OUT ?= $(BUILD)/signoff/whole
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs (sign-off's
+# --record), for the commit that a release names.
+SIGNOFF_RECORD ?=
+SIGNOFF_RECORD_FLAG := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_MISSED := $(SIGNOFF_WHOLE_OUT)/missed
 SIGNOFF_SCRIPTS := check-partition check-top clock-top flat-timing counts scan-sim-partition scan-sim-top \
   reset-sim-partition reset-sim-top ir-partition-load bad-inputs-ir reset-sweep views-check
 
 define signoff_level
 	@$(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WHOLE_OUT)/$(1) \
-	  > $(SIGNOFF_WHOLE_OUT)/$(1).log 2>&1; tail -1 $(SIGNOFF_WHOLE_OUT)/$(1).log
+	  $(SIGNOFF_RECORD_FLAG) > $(SIGNOFF_WHOLE_OUT)/$(1).log 2>&1; tail -1 $(SIGNOFF_WHOLE_OUT)/$(1).log
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	  $(SIGNOFF_WHOLE_OUT)/$(1)/report.json || echo $(1) >> $(SIGNOFF_MISSED)
 endef

@@ -121,3 +121,41 @@ database with thinned stacks. It draws each bin as a fixed current, so no
 current is shared between straps inside a partition, which makes its hot spots
 somewhat pessimistic. Loads that the solver merged into a via-stack node are
 checked by position only (1,636 of 16,484 on VSS).
+
+Sign-off 1.6d on the same layout
+--------------------------------
+
+``signoff run signoff/gbs_top.toml --only ir`` with signoff 1.6d on the final
+layout of 9a0b9be (SS) read the same 3.5927% on VDD (22.6 mV, u_partition_2)
+and 3.4608% on VSS (21.8 mV, u_partition_0). Its ``ir/VDD.current.csv`` shows
+where the partition's current enters: one node on each of the 36 M5 strap pins
+of u_partition_2 (placed at 62.016, 5.166, 192.24 x 126.09 um), all at
+y = 68.2 um, the partition's middle row, drawing 2.34 to 2.63 mA each
+(88.8 mA in all). Summed over the partition, the current down the top's
+M7-to-M8 stacks by M8 strap row is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - M8 strap row (y, um)
+     - current into u_partition_2 (mA)
+   * - 56.8
+     - 1.58
+   * - 61.8
+     - 9.46
+   * - 66.8
+     - 47.58
+   * - 71.8
+     - 23.04
+   * - 76.8
+     - 3.78
+   * - the other 20 rows over the partition
+     - 4.60
+   * - all 25 rows
+     - 90.04
+
+So 80 of the partition's 90 mA go down the three strap rows nearest its middle
+row, where the partition's own run draws them over all 25. The row
+``gbs_top:ir`` stays with its ``tool:`` reason; nothing in the top's grid was
+changed for this run.
