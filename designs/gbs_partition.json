@@ -50,7 +50,7 @@
       "tb/gbs_ahb_master.sv",
       "tb/gbs_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "instance": "dut.u_partition_0",
     "plusargs": [

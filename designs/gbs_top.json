@@ -62,7 +62,7 @@
       "tb/gbs_ahb_master.sv",
       "tb/gbs_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "plusargs": [
       "+test=workload +seed=1",

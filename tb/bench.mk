@@ -19,6 +19,8 @@ BENCH_RTL := rtl/gbs_pkg.sv \
 BENCH_FILES := tb/gbs_model_pkg.sv \
                tb/gbs_ahb_master.sv \
                tb/gbs_tb.sv
+# included by the benches of gbs_top
+BENCH_INCLUDES := tb/gbs_top_harness.svh
 
 # The clock-gate cell: the kit's own model in the four-state simulator, a small
 # model of ours in Verilator, which cannot read the kit's primitives.
@@ -31,7 +33,7 @@ BENCH_TESTS := workload merge buckets endmark stray core_reset fab_reset \
 .PHONY: bench bench-verilator
 
 # Every run in the four-state simulator
-bench: $(BENCH_RTL) $(BENCH_FILES)
+bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
 	$(if $(value run_simulation),,$(error tools/tools.mk defines no run_simulation recipe))
 	@mkdir -p $(BENCH_BUILD)/sim
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_KIT_CELLS) $(BENCH_FILES) > $(BENCH_BUILD)/sim/files.f
@@ -60,12 +62,12 @@ bench-verilator: $(BENCH_BUILD)/verilator/obj/Vbench
 	echo "bench: all runs took $$total ms"; \
 	exit $$failed
 
-$(BENCH_BUILD)/verilator/obj/Vbench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_SIM_CELLS)
+$(BENCH_BUILD)/verilator/obj/Vbench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_SIM_CELLS)
 	@mkdir -p $(BENCH_BUILD)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique -j $(THREADS) --output-groups $(THREADS) \
 	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  --Mdir $(BENCH_BUILD)/verilator/obj --prefix Vbench -o Vbench --top-module $(BENCH_TOP) \
-	  -Irtl $(BENCH_RTL) $(BENCH_SIM_CELLS) $(BENCH_FILES) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
+	  -Irtl -Itb $(BENCH_RTL) $(BENCH_SIM_CELLS) $(BENCH_FILES) > $(BENCH_BUILD)/verilator/build.log 2>&1 \
 	  || { grep -m5 '%Error' $(BENCH_BUILD)/verilator/build.log; exit 1; }

@@ -12,7 +12,7 @@ SWEEP_BAD_BOUND := 2
 
 .PHONY: reset-sweep reset-sweep-bad
 
-reset-sweep: $(BENCH_RTL) $(SWEEP_FILES)
+reset-sweep: $(BENCH_RTL) $(SWEEP_FILES) $(BENCH_INCLUDES)
 	$(if $(value run_simulation),,$(error tools/tools.mk defines no run_simulation recipe))
 	@mkdir -p $(SWEEP_BUILD)
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_KIT_CELLS) $(SWEEP_FILES) > $(SWEEP_BUILD)/files.f
@@ -22,7 +22,7 @@ reset-sweep: $(BENCH_RTL) $(SWEEP_FILES)
 	tb/bench_verdict reset_sweep $(SWEEP_BUILD)/sweep.log $$status $$(( ($$(date +%s%N) - start) / 1000000 ))
 
 # The same sweep must fail with status 1, and on the recovery bound.
-reset-sweep-bad: $(BENCH_RTL) $(SWEEP_FILES)
+reset-sweep-bad: $(BENCH_RTL) $(SWEEP_FILES) $(BENCH_INCLUDES)
 	$(if $(value run_simulation),,$(error tools/tools.mk defines no run_simulation recipe))
 	@mkdir -p $(SWEEP_BUILD)
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_KIT_CELLS) $(SWEEP_FILES) > $(SWEEP_BUILD)/files.f
