@@ -193,3 +193,21 @@ record says what was read and decided.
      - 0
      - 0
      - 9,541
+   * - release_1_0 partition
+     - partition, 435f4f0
+     - make signoff, whole sign-off PASS; --release PASS
+     - +47.3 (sign-off)
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 8,526
+   * - release_1_0 top
+     - top, 435f4f0
+     - make signoff, whole sign-off OPEN (IR, tool)
+     - +63.7 (sign-off)
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 9,541

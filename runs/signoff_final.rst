@@ -48,3 +48,6 @@ f9a96fc ended ``SIGNOFF PASS`` with 30 checks passed, its ``record`` check
 holding the 21 recorded figures of the partition. Not run: ``signoff run
 --release`` of the top, which cannot pass with an open item, and ``make
 signoff`` from a clean checkout with an empty build folder.
+
+Both were run afterwards at 435f4f0 for release 1.0, with the same figures:
+``runs/release_1_0.rst``.

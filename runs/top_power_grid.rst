@@ -159,3 +159,12 @@ So 80 of the partition's 90 mA go down the three strap rows nearest its middle
 row, where the partition's own run draws them over all 25. The row
 ``gbs_top:ir`` stays with its ``tool:`` reason; nothing in the top's grid was
 changed for this run.
+
+What wider strap pins would change, by estimate only: on the strap at
+x = 240.708 um the last segment, 1.09 um of 0.12 um M5 from the via stack at
+y = 67.12 um to the load node, carries 1.80 mA. At sign-off's 0.463 ohm a square
+that is about 4.2 ohm and 7.6 mV, a third of the 22.6 mV. Straps three times
+as wide would take about 5 mV of it and leave about 17.5 mV (2.8%), still over
+the 2% share, because the rest is the top's M8 and M9 carrying the
+partition's whole current to one row. No layout was built for this estimate,
+and the partition grid was left as it is.
