@@ -6,8 +6,9 @@ The block goes to chip integration as the routed top ``gbs_top`` with the
 routed partition ``gbs_partition`` inside it four times. ``make views`` writes
 the views of each level into a folder of its own, ``build/views/gbs_partition/``
 and ``build/views/gbs_top/``, and ``make signoff`` rebuilds both levels to GDS
-and judges them. The block is not signed off yet, and ``signoff/pending`` lists
-each miss with its figure.
+and judges them. Release 1.0 (commit 435f4f0, ``release.rst``) is the
+partition signed off and the top open on one item, its IR drop, which
+``signoff/pending`` lists with its figure and reason.
 
 Views
 =====

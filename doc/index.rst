@@ -14,3 +14,4 @@ accelerator, built on ASAP7 at 1.15 GHz as four hardened partitions under a top.
    integration
    memories
    handoff
+   release

@@ -957,3 +957,10 @@ assertion enable, which nine modules repeated, into ``gbs_check_enable``. Before
 the first freeze the last changes were the port reset synchronizers of the row
 ingress and the line merge (cb517e5, design review R6) and the reset
 qualification of the assertions (a90689d and 6da6d51).
+
+Release
+=======
+
+Release 1.0 of this specification's design is commit 435f4f0, with the RTL of
+the freeze above. Its sign-off verdicts, the pending row that stands and the
+runs that made them are in the release note (``doc/release.rst``).
