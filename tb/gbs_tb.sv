@@ -2077,6 +2077,45 @@ module gbs_tb;
     check_overlapping_buckets();
   endtask
 
+  // Eight rounds of three buckets of 256 rows for every partition. The three
+  // buckets of a partition go back to back and fill its engines from engine 0
+  // up, so each engine of each partition sees every start offset pattern of
+  // offset_rows on every digit.
+  task automatic test_offsets();
+    int buckets [$];
+    int base;
+    int bucket;
+    row_t rows [$];
+
+    base = rng.below(128 - 8 * ENGINES);
+    for (int round = 0; round < 8; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        per_partition(base + ENGINES * round + e, buckets);
+      end
+    end
+    program_buckets(buckets, 5'd6, -1);
+    start_pass2();
+    start_measure();
+
+    // interleaved as the DMA sends them, then idle before the next round
+    for (int round = 0; round < 8; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int p = 0; p < 4; p++) begin
+          bucket = 128 * p + base + ENGINES * round + e;
+          offset_rows(bucket, round + e, rows);
+          add_rows(rows, 1'b1, PACK_DENSE, GAP_NONE);
+        end
+      end
+      drain($sformatf("offsets round %0d", round), 20000);
+      wait_idle($sformatf("offsets round %0d", round));
+    end
+    if (scoreboard.value_sum != input_value_sum) begin
+      fail("offsets: value sum not conserved");
+    end
+    check_registers("offsets");
+    check_descs(buckets);
+  endtask
+
   // Buckets of one partition sorted while another is written out. In each
   // partition two buckets of 256 rows load into two engines, and once the line
   // port shows the second of them, two small buckets go to the idle engines and
@@ -2174,6 +2213,86 @@ module gbs_tb;
     rows.delete();
     for (int i = 0; i < 256; i++) begin
       low = {2'(rng.next32()), digits[2][i], digits[1][i], digits[0][i]};
+      rows.push_back(row_in(bucket, low));
+    end
+  endtask
+
+  // Prefix sums of offset pattern k: each has bit k set. Pattern 3 stays below
+  // 16, pattern 4 has bit 3 clear and pattern 6 has bits 2 to 0 clear, so every
+  // bit is also clear in some pattern. Patterns k and 7 - k fit in 256 rows together.
+  function automatic bit offset_sum(int pattern, int value);
+    case (pattern)
+      4:       return value >= 16 && value < 24;
+      5:       return value >= 32 && value < 64;
+      6:       return value >= 64 && value <= 120 && value % 8 == 0;
+      7:       return value >= 143 && value <= 239 && value % 16 == 15;
+      default: return value < 16 && value[pattern];
+    endcase
+  endfunction
+
+  // 256 rows of one bucket whose start offsets set and clear each bit of the
+  // local prefix sums in bins 0 to 15. Digit d takes pattern (turn + d) mod 8 in
+  // group 0 and its partner in group 1. The sums at positions 1 to 7 of a group
+  // are distinct draws of the pattern in ascending order, and position 7 gets a
+  // row of its own, so every bin of the two groups holds rows and every offset is
+  // used. The other rows go to random bins above 15. The 2-bit digit has the one
+  // group of bins 0 to 3, and its other rows go to bin 3.
+  task automatic offset_rows(int bucket, int turn, ref row_t rows[$]);
+    bit [6:0] digits [4][$];
+    int sums [$];
+    int pattern;
+    int groups;
+    int positions;
+    int previous;
+    int other;
+    bit [6:0] swap;
+    bit [22:0] low;
+
+    for (int d = 0; d < 4; d++) begin
+      groups = (d == 3) ? 1 : 2;
+      positions = (d == 3) ? 3 : 7;
+      digits[d].delete();
+      for (int g = 0; g < groups; g++) begin
+        pattern = (g == 0) ? (turn + d) % 8 : 7 - (turn + d) % 8;
+        sums.delete();
+        for (int value = 1; value < 256; value++) begin
+          if (offset_sum(pattern, value)) begin
+            sums.push_back(value);
+          end
+        end
+        while (sums.size() > positions) begin
+          sums.delete(rng.below(sums.size()));
+        end
+
+        // bin counts from the differences
+        previous = 0;
+        foreach (sums[j]) begin
+          repeat (sums[j] - previous) begin
+            digits[d].push_back(7'(8 * g + j));
+          end
+          previous = sums[j];
+        end
+        if (d != 3) begin
+          digits[d].push_back(7'(8 * g + 7));
+        end
+      end
+      while (digits[d].size() < 256) begin
+        if (d == 3) begin
+          digits[d].push_back(7'd3);
+        end else begin
+          digits[d].push_back(7'(16 + rng.below(112)));
+        end
+      end
+      for (int i = digits[d].size() - 1; i > 0; i--) begin
+        other = rng.below(i + 1);
+        swap = digits[d][i];
+        digits[d][i] = digits[d][other];
+        digits[d][other] = swap;
+      end
+    end
+    rows.delete();
+    for (int i = 0; i < 256; i++) begin
+      low = {digits[3][i][1:0], digits[2][i], digits[1][i], digits[0][i]};
       rows.push_back(row_in(bucket, low));
     end
   endtask
@@ -2569,7 +2688,12 @@ module gbs_tb;
       "core_reset":   test_core_reset();
       "fab_reset":    test_fab_reset();
       "backpressure": test_backpressure();
-      "pass2":        test_pass2();
+      // The offset patterns ride in the pass2 run because sign-off takes twelve runs at most.
+      "pass2": begin
+        test_pass2();
+        test_offsets();
+      end
+      "offsets":      test_offsets();
       "desc":         test_desc();
       "ahb":          test_ahb();
       "reset_pulse":  test_reset_pulse();
