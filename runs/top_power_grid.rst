@@ -168,3 +168,13 @@ as wide would take about 5 mV of it and leave about 17.5 mV (2.8%), still over
 the 2% share, because the rest is the top's M8 and M9 carrying the
 partition's whole current to one row. No layout was built for this estimate,
 and the partition grid was left as it is.
+
+Whole run on a newly installed signoff 1.6d
+-------------------------------------------
+
+The machine was replaced and signoff 1.6d installed afresh, so the ``tool:``
+row was tried once more. ``make signoff THREADS=8 SIGNOFF_RECORD=1`` on a
+clean checkout of 166a274 (whose layouts are those of release 1.0) read the
+same 3.5927% on VDD (22.6 mV, u_partition_2 at 206.987, 50.696) and 3.4608%
+on VSS (21.8 mV, u_partition_0), fed at the same 98 and 91 points. The row
+stays open with its ``tool:`` reason.
