@@ -4,7 +4,10 @@ Release 1.0
 
 Release 1.0 of FrontageRoad-GBS is commit **435f4f0** (RTL frozen at 63ea317,
 flow, constraints, benches and sign-off configurations as of 435f4f0). The
-commits after it change documentation and run records only.
+commits after it change documentation, run records and the testbench: 8c42435
+adds start offset patterns to the ``pass2`` run, which leave the design, its
+layouts and the partition's mutant result as they were
+(``runs/bench_offsets.rst``).
 
 How it was made
 ===============
@@ -117,3 +120,7 @@ What this release does not claim
   current, so no current is shared between straps inside a partition.
 - The sort engine's hold-select survivor (``hold_valid`` stuck at 0) is
   equivalent under the memory clock gating and has no assertion.
+- The partition's two survivors are not caught by any test: one changes an
+  offset histogram port that only ever carries a zero offset, the other an
+  empty queue entry that the top never takes (``runs/bench_offsets.rst``).
+  Sign-off's proofs stopped at their frame limit on both.
