@@ -92,3 +92,11 @@ lock,design,bench,coverage,mutants`` on a clean checkout of 8c42435:
 
 The survivors are 11 and 20 as before, and every other verdict is unchanged.
 The bench figures are those of 166a274, since the workload run did not change.
+
+With the bench of 8c42435 on the final netlists of release 1.0 (the layouts
+do not depend on the bench), ``--only gatesim`` passed at both levels, 24 of
+24 items each, in 1,058 s for the partition and 850 s for the top, on 4 jobs
+beside a CI run. The top's lock, design, bench, coverage and mutant checks ran
+in the local CI run of c7599e3: bench 16 of 16, mutants 26 of 30 and 20 of 20,
+with the same four survivors as at 166a274. The whole sign-off runs were not
+repeated at this commit.

@@ -211,3 +211,21 @@ record says what was read and decided.
      - 0
      - 0
      - 9,541
+   * - top_power_grid, new signoff install
+     - both, 166a274
+     - make signoff, partition PASS, top OPEN (IR, tool)
+     - +47.3 / +63.7 (sign-off)
+     - 0
+     - +10.9 / +11.9
+     - 0
+     - 0
+     - 8,526 / 9,541
+   * - bench_offsets
+     - partition, 8c42435
+     - lock, design, bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
