@@ -24,8 +24,8 @@ The ``pass2`` run now ends with eight rounds of three buckets of 256 rows in
 every partition, sent back to back so that they fill engines 0, 1 and 2. Each
 digit of a bucket draws the prefix sums at positions 1 to 7 of bins 0 to 15
 (positions 1 to 3 of bins 0 to 3 for the 2-bit digit) from one of eight
-patterns. Over a round's buckets, bits 0 to 7 are set and clear at every
-position, and every bin of the two groups holds rows, so that each offset is
+patterns, and over the eight rounds each engine meets every pattern, so bits 0
+to 7 are set and clear at every position, and every bin of the two groups holds rows, so that each offset is
 used. A separate run was not possible: sign-off takes twelve runs at most, and
 the bench has twelve.
 
@@ -80,7 +80,8 @@ Sign-off at 8c42435
 -------------------
 
 ``signoff run signoff/gbs_partition.toml --only
-lock,design,bench,coverage,mutants`` on a clean checkout of 8c42435:
+lock,design,bench,coverage,mutants`` on a clean checkout of 8c42435 (check
+lines from its log, the two mutant items from its ``report.json``):
 
 .. code-block:: text
 

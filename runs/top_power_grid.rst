@@ -174,7 +174,8 @@ Whole run on a newly installed signoff 1.6d
 
 The machine was replaced and signoff 1.6d installed afresh, so the ``tool:``
 row was tried once more. ``make signoff THREADS=8 SIGNOFF_RECORD=1`` on a
-clean checkout of 166a274 (whose layouts are those of release 1.0) read the
+clean checkout of 166a274, on the build that its CI run had just made (the
+layouts of release 1.0, not an empty build folder), read the
 same 3.5927% on VDD (22.6 mV, u_partition_2 at 206.987, 50.696) and 3.4608%
 on VSS (21.8 mV, u_partition_0), fed at the same 98 and 91 points. The row
 stays open with its ``tool:`` reason.
