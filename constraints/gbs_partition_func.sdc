@@ -1,6 +1,8 @@
 # gbs_partition, functional mode (times in ps, loads in fF)
 
-set period 869
+# the core period of the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+set period $core_period
 set port_share 0.55
 
 # core clock

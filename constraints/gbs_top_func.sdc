@@ -1,8 +1,11 @@
 # gbs_top, functional mode (times in ps, capacitance in fF)
 set_units -time ps -capacitance fF
 
+# the core period and row and line budgets of the speed grade
+source [file join [file dirname [info script]] grade.tcl]
+
 # clocks
-create_clock -name core_clk -period 869 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 1333 [get_ports fab_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -setup 40 [get_clocks fab_clk]
@@ -34,16 +37,16 @@ set fab_outside [at_mean_arrival fab_clk]
 
 # rows in, core clock
 set row_inputs [get_ports {row_valid row_data[*] row_keep[*] row_last}]
-set_input_delay {*}$core_outside -max 350 $row_inputs
+set_input_delay {*}$core_outside -max $core_input_delay $row_inputs
 set_input_delay {*}$core_outside -min 0 $row_inputs
-set_output_delay {*}$core_outside -max 390 [get_ports row_ready]
+set_output_delay {*}$core_outside -max $core_output_delay [get_ports row_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports row_ready]
 
 # lines out, core clock
 set line_outputs [get_ports {line_valid line_data[*] line_keep[*] line_addr[*]}]
-set_output_delay {*}$core_outside -max 390 $line_outputs
+set_output_delay {*}$core_outside -max $core_output_delay $line_outputs
 set_output_delay {*}$core_outside -min 0 $line_outputs
-set_input_delay {*}$core_outside -max 350 [get_ports line_ready]
+set_input_delay {*}$core_outside -max $core_input_delay [get_ports line_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports line_ready]
 
 # AHB-Lite slave, fabric clock
@@ -64,7 +67,7 @@ set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
 # that the shift mode gives them, a fifth each way, so that no endpoint is
 # left unconstrained. A partition's chain ends deep inside it, and its scan
 # output crosses the lower partition row to the south edge.
-set core_scan_delay [expr {round(0.2 * 869)}]
+set core_scan_delay [expr {round(0.2 * $core_period)}]
 set fab_scan_delay [expr {round(0.2 * 1333)}]
 set core_scan_inputs {}
 set core_scan_outputs {}
@@ -86,7 +89,7 @@ set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
 # core_rst_n is asserted asynchronously at the reset synchronizer and gates
 # row_ready and line_valid directly. Its paths are bounded by one core period
 # and have no hold or removal check, because assertion needs no clock.
-set_max_delay 869 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Crossings between the fabric and core clocks go only through the two-flop
@@ -94,7 +97,7 @@ set_false_path -hold -from [get_ports core_rst_n]
 # holds steady. The two clocks are asynchronous, so hold between them has no
 # meaning, and the setup bound of one core period keeps the held data ahead of
 # the synchronized request.
-set_max_delay 869 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_max_delay 869 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -1,6 +1,10 @@
 # gbs_top, scan shift mode (times in ps, capacitance in fF)
 set_units -time ps -capacitance fF
 
+# the functional core period and row and line budgets of the speed grade,
+# which this mode keeps
+source [file join [file dirname [info script]] grade.tcl]
+
 # clocks, 100 MHz from the tester
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
@@ -53,15 +57,15 @@ set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
 # Functional ports keep their budgets, so that every endpoint stays
 # constrained while the chains shift.
 set row_inputs [get_ports {row_valid row_data[*] row_keep[*] row_last}]
-set_input_delay {*}$core_outside -max 350 $row_inputs
+set_input_delay {*}$core_outside -max $core_input_delay $row_inputs
 set_input_delay {*}$core_outside -min 0 $row_inputs
-set_output_delay {*}$core_outside -max 390 [get_ports row_ready]
+set_output_delay {*}$core_outside -max $core_output_delay [get_ports row_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports row_ready]
 
 set line_outputs [get_ports {line_valid line_data[*] line_keep[*] line_addr[*]}]
-set_output_delay {*}$core_outside -max 390 $line_outputs
+set_output_delay {*}$core_outside -max $core_output_delay $line_outputs
 set_output_delay {*}$core_outside -min 0 $line_outputs
-set_input_delay {*}$core_outside -max 350 [get_ports line_ready]
+set_input_delay {*}$core_outside -max $core_input_delay [get_ports line_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports line_ready]
 
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
@@ -79,13 +83,13 @@ set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
 # core_rst_n is asserted asynchronously at the reset synchronizer and gates
 # row_ready and line_valid directly. Its paths are bounded by one core period
 # and have no hold or removal check, because assertion needs no clock.
-set_max_delay 869 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # The functional crossings between the two clocks keep the bound of the
 # functional mode. No chain changes clock, so shifting never crosses, and
 # hold between the two asynchronous clocks has no meaning.
-set_max_delay 869 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_max_delay 869 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
