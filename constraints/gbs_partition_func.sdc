@@ -1,7 +1,7 @@
 # gbs_partition, functional mode (times in ps, loads in fF)
 
 # the core period of the speed grade
-source [file join [file dirname [info script]] grade.tcl]
+source constraints/grade.tcl
 set period $core_period
 set port_share 0.55
 

@@ -2,7 +2,7 @@
 set_units -time ps -capacitance fF
 
 # the core period and row and line budgets of the speed grade
-source [file join [file dirname [info script]] grade.tcl]
+source constraints/grade.tcl
 
 # clocks
 create_clock -name core_clk -period $core_period [get_ports core_clk]

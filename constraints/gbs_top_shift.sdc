@@ -3,7 +3,7 @@ set_units -time ps -capacitance fF
 
 # the functional core period and row and line budgets of the speed grade,
 # which this mode keeps
-source [file join [file dirname [info script]] grade.tcl]
+source constraints/grade.tcl
 
 # clocks, 100 MHz from the tester
 create_clock -name core_clk -period 10000 [get_ports core_clk]
