@@ -5,6 +5,25 @@ BUILD    ?= build
 THREADS  ?= 4
 PLATFORM ?= $(BUILD)/platform/asap7
 
+# Speed grade: none for release 1.0 (core clock 1.15 GHz), g125 for the
+# 1.25 GHz grade. A grade builds its layouts, views and sign-off runs in a
+# folder of its own under $(BUILD) and is judged by its own sign-off
+# configurations. constraints/grade.tcl gives each grade's period and port
+# budgets to the constraints, which read the grade from GBS_GRADE.
+GRADE ?=
+GRADES := g125
+ifneq ($(filter-out $(GRADES),$(GRADE)),)
+$(error GRADE=$(GRADE) is no speed grade: name one of $(GRADES), or none)
+endif
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_BUILD := $(BUILD)$(if $(GRADE),/$(GRADE))
+export GBS_GRADE := $(GRADE)
+GRADE_TCL := constraints/grade.tcl
+# the core period in ns, as constraints/grade.tcl gives it in ps
+CORE_PERIOD_NS_ := 0.869
+CORE_PERIOD_NS_g125 := 0.800
+CORE_PERIOD_NS := $(CORE_PERIOD_NS_$(GRADE))
+
 .PHONY: all platform rtl bench synth place check clean
 
 all: place
@@ -21,42 +40,65 @@ include flow/ir_check.mk
 clean:
 	rm -rf $(BUILD)/*
 
+# Each grade's design files for sign-off are release 1.0's with the grade's
+# core period: make designs writes them, and designs-check holds the
+# committed ones to what it would write.
+.PHONY: designs designs-check
+
+designs:
+	$(foreach grade,$(GRADES),python3 scripts/grade_designs.py write $(grade) $(CORE_PERIOD_NS_$(grade));)
+
+designs-check:
+	$(foreach grade,$(GRADES),python3 scripts/grade_designs.py check $(grade) $(CORE_PERIOD_NS_$(grade));)
+
 # Continuous integration: bench and sign-off groups that need no layout, the
 # flow at full size as far as it goes, early sign-off on the placed databases,
-# the project's own checks and equivalence of the last netlists.
+# the project's own checks and equivalence of the last netlists, for release
+# 1.0 and then for each speed grade. The grades share the RTL, so their
+# function checks stop at the bench, which runs at the grade's period.
 SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= $(THREADS)
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
 CI_FUNCTION_TOP ?= lock,design,bench,coverage,mutants
-CI_OUT        := $(BUILD)/signoff
+CI_FUNCTION_GRADE ?= lock,design,bench
+CI_OUT        := $(GRADE_BUILD)/signoff
 
-.PHONY: ci ci-function ci-flow ci-checks check-partition early-partition stage-checks equivalence-top
+.PHONY: ci ci-grade ci-grade-checks ci-function ci-flow ci-checks check-partition early-partition stage-checks equivalence-top
 
 ci: platform
 	$(MAKE) ci-function
 	$(MAKE) ci-flow
 	$(MAKE) ci-checks
+	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
 	@echo "CI PASS"
 
+ci-grade:
+	$(MAKE) ci-function CI_FUNCTION=$(CI_FUNCTION_GRADE) CI_FUNCTION_TOP=$(CI_FUNCTION_GRADE)
+	$(MAKE) ci-flow
+	$(MAKE) ci-grade-checks
+
+ci-grade-checks: check-partition check-top early-partition early-top equivalence-partition equivalence-top \
+  netlist-sim stage-checks counts
+
 ci-function:
-	$(SIGNOFF) run signoff/gbs_partition.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_partition
-	$(SIGNOFF) run signoff/gbs_top.toml --only $(CI_FUNCTION_TOP) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_top
+	$(SIGNOFF) run signoff/gbs_partition$(GRADE_SUFFIX).toml -D build=$(GRADE_BUILD) --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_partition
+	$(SIGNOFF) run signoff/gbs_top$(GRADE_SUFFIX).toml -D build=$(GRADE_BUILD) --only $(CI_FUNCTION_TOP) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/function_top
 
 ci-flow: final-partition image-final-partition final-top image-top
 
 ci-checks: check-partition check-top early-partition early-top equivalence-partition equivalence-top \
-  netlist-sim stage-checks counts bad-inputs reset-sweep reset-sweep-bad
+  netlist-sim stage-checks counts bad-inputs reset-sweep reset-sweep-bad designs-check
 
 # Each stage's slack and router violations, against signoff/pending
 stage-checks:
-	python3 scripts/check_stage.py gbs_partition place $(PARTITION_DIR)/3_place.log
-	python3 scripts/check_stage.py gbs_partition cts $(PARTITION_DIR)/4_cts.log
-	python3 scripts/check_stage.py gbs_partition route $(PARTITION_DIR)/5_route.log
-	python3 scripts/check_stage.py gbs_partition final $(PARTITION_DIR)/6_final.log
-	python3 scripts/check_stage.py gbs_top place $(TOP_DIR)/3_place.log
-	python3 scripts/check_stage.py gbs_top cts $(TOP_DIR)/4_cts.log
-	python3 scripts/check_stage.py gbs_top route $(TOP_DIR)/5_route.log
-	python3 scripts/check_stage.py gbs_top final $(TOP_DIR)/6_final.log
+	python3 scripts/check_stage.py gbs_partition$(GRADE_SUFFIX) place $(PARTITION_DIR)/3_place.log
+	python3 scripts/check_stage.py gbs_partition$(GRADE_SUFFIX) cts $(PARTITION_DIR)/4_cts.log
+	python3 scripts/check_stage.py gbs_partition$(GRADE_SUFFIX) route $(PARTITION_DIR)/5_route.log
+	python3 scripts/check_stage.py gbs_partition$(GRADE_SUFFIX) final $(PARTITION_DIR)/6_final.log
+	python3 scripts/check_stage.py gbs_top$(GRADE_SUFFIX) place $(TOP_DIR)/3_place.log
+	python3 scripts/check_stage.py gbs_top$(GRADE_SUFFIX) cts $(TOP_DIR)/4_cts.log
+	python3 scripts/check_stage.py gbs_top$(GRADE_SUFFIX) route $(TOP_DIR)/5_route.log
+	python3 scripts/check_stage.py gbs_top$(GRADE_SUFFIX) final $(TOP_DIR)/6_final.log
 
 # Equivalence of the top's final netlist with its RTL, the partitions compared
 # at their pins
@@ -73,4 +115,4 @@ check-partition: $(PARTITION_DIR)/3_place.odb
 	python3 scripts/check_withdrawn_macro.py $(PARTITION_DIR)
 
 early-partition: $(PARTITION_DIR)/3_place.odb
-	$(SIGNOFF) run signoff/gbs_partition.toml --early $(PARTITION_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_partition
+	$(SIGNOFF) run signoff/gbs_partition$(GRADE_SUFFIX).toml -D build=$(GRADE_BUILD) --early $(PARTITION_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early_partition

@@ -71,13 +71,14 @@ bad-inputs: $(PLATFORM)/copied
 	$(call expect_miss,python3 scripts/check_withdrawn_macro.py tests/cases/withdrawn_macro,withdrawn macro)
 	$(call expect_miss,python3 scripts/check_floorplan.py top tests/cases/floorplan/bad_top.def \
 	  $(COUNT_LEFS) tests/cases/floorplan/gbs_partition.lef,floorplan)
+	$(call expect_miss,python3 scripts/grade_designs.py check g125 $(CORE_PERIOD_NS_g125) --designs tests/cases/designs,grade design file)
 
 # Hand-off views
 # Each level gets a folder of its own under $(VIEWS_DIR). Sessions of the
 # router write the views into the level's views folder of the build, and make
 # copies them into the hand-off folders, the small ones with a header that
 # names their generator. Each corner runs in a session of its own.
-VIEWS_DIR ?= $(BUILD)/views
+VIEWS_DIR ?= $(GRADE_BUILD)/views
 VIEW_CORNERS := $(TOP_CORNERS)
 PARTITION_HANDOFF := $(VIEWS_DIR)/gbs_partition
 TOP_HANDOFF := $(VIEWS_DIR)/gbs_top
@@ -211,9 +212,12 @@ $(TOP_HANDOFF_SDCS): $(TOP_HANDOFF)/%.sdc: constraints/%.sdc $(TOP_DIR)/6_final.
 COMMITTED_VIEWS := $(foreach level,gbs_partition gbs_top,$(addprefix $(VIEWS_DIR)/$(level)/$(level),.lef \
   _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib)))
 
+# Each grade's views sit in a folder of their own under views/.
+COMMITTED_VIEWS_DIR := views$(if $(GRADE),/$(GRADE))
+
 views-commit: $(COMMITTED_VIEWS)
-	@mkdir -p views
-	cp $(COMMITTED_VIEWS) views/
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
 
 # Views as the chip reads them
 # Each level's abstract and models are read alone, the block placed in an
@@ -221,7 +225,7 @@ views-commit: $(COMMITTED_VIEWS)
 # and SPEF are timed with its hand-off constraints, and the slack is
 # compared with the final stage's and, where sign-off judged the same DEF,
 # with sign-off's.
-VIEWS_CHECK_DIR ?= $(BUILD)/views_check
+VIEWS_CHECK_DIR ?= $(GRADE_BUILD)/views_check
 small_views = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.lef _func.sdc _shift.sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
 
 ABSTRACT_PROBES := $(VIEWS_CHECK_DIR)/gbs_partition_abstract.txt $(VIEWS_CHECK_DIR)/gbs_top_abstract.txt
@@ -331,7 +335,7 @@ views-bad-inputs: $(BAD_ABSTRACT) $(BAD_SLACK)
 # and the own scripts follow. Every step runs even after a failure, and the
 # target fails unless the command says SIGNOFF PASS at both levels and every
 # script passes.
-SIGNOFF_WHOLE_OUT ?= $(BUILD)/signoff/whole
+SIGNOFF_WHOLE_OUT ?= $(GRADE_BUILD)/signoff/whole
 # SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs (sign-off's
 # --record), for the commit that a release names.
 SIGNOFF_RECORD ?=
@@ -341,7 +345,7 @@ SIGNOFF_SCRIPTS := check-partition check-top clock-top flat-timing counts scan-s
   reset-sim-partition reset-sim-top ir-partition-load bad-inputs-ir reset-sweep views-check
 
 define signoff_level
-	@$(SIGNOFF) run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WHOLE_OUT)/$(1) \
+	@$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -D build=$(GRADE_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WHOLE_OUT)/$(1) \
 	  $(SIGNOFF_RECORD_FLAG) > $(SIGNOFF_WHOLE_OUT)/$(1).log 2>&1; tail -1 $(SIGNOFF_WHOLE_OUT)/$(1).log
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	  $(SIGNOFF_WHOLE_OUT)/$(1)/report.json || echo $(1) >> $(SIGNOFF_MISSED)

@@ -10,7 +10,7 @@ IR_PARTITION_RUN ?= $(SIGNOFF_WHOLE_OUT)/gbs_partition
 IR_OUT ?= $(TOP_DIR)/partition_load_ir
 IR_BIN_UM ?= 1.0
 
-IR_CHECK = python3 scripts/partition_load_ir.py --config signoff/gbs_top.toml --top-run $(IR_TOP_RUN) \
+IR_CHECK = python3 scripts/partition_load_ir.py --config signoff/gbs_top$(GRADE_SUFFIX).toml --top-run $(IR_TOP_RUN) \
   --partition-run $(IR_PARTITION_RUN) --bin-um $(IR_BIN_UM) --threads $(THREADS)
 
 ir-partition-load:

@@ -6,7 +6,7 @@
 # the scripts, constraints and the database it starts from, and is rewritten
 # only when that hash differs.
 
-PARTITION_DIR ?= $(BUILD)/gbs_partition
+PARTITION_DIR ?= $(GRADE_BUILD)/gbs_partition
 PARTITION_SDC := constraints/gbs_partition_func.sdc
 PARTITION_RTL = rtl/gbs_pkg.sv $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
   $(sort $(wildcard rtl/partition/*.sv)) rtl/gbs_partition.sv
@@ -49,10 +49,10 @@ $(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/synth.key
 	  macros="$(PARTITION_MACROS)" max_cells=$(PARTITION_MAX_CELLS))
 
 $(PARTITION_DIR)/synth.key: FORCE | $(PLATFORM)/copied
-	$(call content_key,$(PARTITION_RTL) $(PARTITION_SDC) tools/synth.tcl $(BUILD)/platform.key,$(PARTITION_MAX_CELLS))
+	$(call content_key,$(PARTITION_RTL) $(PARTITION_SDC) $(GRADE_TCL) tools/synth.tcl $(BUILD)/platform.key,$(PARTITION_MAX_CELLS) $(GRADE))
 
 # layout stages
-PARTITION_LAYOUT_COMMON := flow/common/setup.tcl $(PARTITION_SDC) $(BUILD)/platform.key
+PARTITION_LAYOUT_COMMON := flow/common/setup.tcl $(PARTITION_SDC) $(GRADE_TCL) $(BUILD)/platform.key
 PARTITION_FLOORPLAN_TCL := $(addprefix flow/partition/,floorplan.tcl outline.tcl macros.tcl macro_ties.tcl \
   power.tcl scan_swap.tcl pins.tcl)
 PARTITION_PLACE_TCL := $(addprefix flow/partition/,place.tcl scan_stitch.tcl)

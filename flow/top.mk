@@ -4,7 +4,7 @@
 # Each stage keeps its database under $(TOP_DIR) and runs again only when the
 # content of its inputs changes, as the partition's stages do.
 
-TOP_DIR ?= $(BUILD)/gbs_top
+TOP_DIR ?= $(GRADE_BUILD)/gbs_top
 TOP_SDC := constraints/gbs_top_func.sdc
 TOP_SHIFT_SDC := constraints/gbs_top_shift.sdc
 TOP_RTL = rtl/gbs_pkg.sv $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/mem/*.sv)) \
@@ -37,7 +37,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.key
 	  macros="$(TOP_MACROS)" blackboxes=gbs_partition max_cells=$(TOP_MAX_CELLS) dont_use="$(TOP_DONT_USE)")
 
 $(TOP_DIR)/synth.key: FORCE | $(PLATFORM)/copied
-	$(call content_key,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(BUILD)/platform.key,$(TOP_MAX_CELLS) $(TOP_DONT_USE))
+	$(call content_key,$(TOP_RTL) $(TOP_SDC) $(GRADE_TCL) tools/synth.tcl $(BUILD)/platform.key,$(TOP_MAX_CELLS) $(TOP_DONT_USE) $(GRADE))
 
 # Views of the routed partition
 # One session for each corner, since a timing model written with several
@@ -60,10 +60,10 @@ $(PARTITION_VIEW_LIBS): $(PARTITION_VIEWS)/gbs_partition_%.lib: $(PARTITION_VIEW
 	$(call run_layout,flow/top/partition_views.tcl,$(PARTITION_VIEWS)/views_$*.log)
 
 $(PARTITION_VIEWS)/views.key: FORCE | $(PARTITION_FINAL_DB)
-	$(call content_key,flow/top/partition_views.tcl flow/top/corner_libs.tcl $(PARTITION_SDC) $(PARTITION_FINAL_DB) $(BUILD)/platform.key)
+	$(call content_key,flow/top/partition_views.tcl flow/top/corner_libs.tcl $(PARTITION_SDC) $(GRADE_TCL) $(PARTITION_FINAL_DB) $(BUILD)/platform.key)
 
 # layout stages
-TOP_LAYOUT_COMMON := flow/top/read_design.tcl flow/top/corner_libs.tcl $(TOP_SDC) $(BUILD)/platform.key \
+TOP_LAYOUT_COMMON := flow/top/read_design.tcl flow/top/corner_libs.tcl $(TOP_SDC) $(GRADE_TCL) $(BUILD)/platform.key \
   $(PARTITION_VIEWS)/views.key
 TOP_FLOORPLAN_TCL := $(addprefix flow/top/,floorplan.tcl scan_swap.tcl units.tcl power_grid.tcl pins.tcl)
 TOP_PLACE_TCL := $(addprefix flow/top/,place.tcl scan_stitch.tcl pins.tcl)
@@ -260,4 +260,4 @@ check-top: $(TOP_DIR)/3_place.odb
 
 # Sign-off's early checks of the constraints and taps on the placed top
 early-top: $(TOP_DIR)/3_place.odb
-	signoff run signoff/gbs_top.toml --early $(TOP_DIR)/3_place.def
+	$(SIGNOFF) run signoff/gbs_top$(GRADE_SUFFIX).toml -D build=$(GRADE_BUILD) --early $(TOP_DIR)/3_place.def

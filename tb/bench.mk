@@ -5,7 +5,7 @@ BENCH_BUILD ?= $(BUILD)/bench
 BENCH_SEED  ?= 1
 
 # the period of core_clk, given last as sign-off does
-BENCH_PERIOD_NS := 0.869
+BENCH_PERIOD_NS := $(CORE_PERIOD_NS)
 
 BENCH_RTL := rtl/gbs_pkg.sv \
              $(sort $(wildcard rtl/cells/*.sv)) \

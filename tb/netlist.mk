@@ -5,7 +5,7 @@
 # runs with the partition's netlist in all four places, so its 32 partition
 # chains shift through the partitions' own flops.
 
-NETLIST_SIM_DIR  ?= $(BUILD)/netlist_sim
+NETLIST_SIM_DIR  ?= $(GRADE_BUILD)/netlist_sim
 NETLIST_KIT      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETLIST_MODELS   := $(sort $(wildcard models/*.v))
 
