@@ -344,9 +344,19 @@ SIGNOFF_MISSED := $(SIGNOFF_WHOLE_OUT)/missed
 SIGNOFF_SCRIPTS := check-partition check-top clock-top flat-timing counts scan-sim-partition scan-sim-top \
   reset-sim-partition reset-sim-top ir-partition-load bad-inputs-ir reset-sweep views-check
 
+# In the top's run of release 1.0 with eight checks at a time, one proof step
+# of the mutant check was killed for memory while the DRC deck ran beside it,
+# so the top runs four at a time. Each run's peak memory, summed over all its
+# processes, goes to memory.log.
+SIGNOFF_TOP_JOBS ?= 4
+SIGNOFF_MEMORY_LOG := $(SIGNOFF_WHOLE_OUT)/memory.log
+
+# $(call signoff_level,LEVEL,JOBS)
 define signoff_level
-	@$(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -D build=$(GRADE_BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_WHOLE_OUT)/$(1) \
-	  $(SIGNOFF_RECORD_FLAG) > $(SIGNOFF_WHOLE_OUT)/$(1).log 2>&1; tail -1 $(SIGNOFF_WHOLE_OUT)/$(1).log
+	@python3 scripts/peak_memory.py $(SIGNOFF_MEMORY_LOG) -- \
+	  $(SIGNOFF) run signoff/$(1)$(GRADE_SUFFIX).toml -D build=$(GRADE_BUILD) -j $(2) --out $(SIGNOFF_WHOLE_OUT)/$(1) \
+	  $(SIGNOFF_RECORD_FLAG) > $(SIGNOFF_WHOLE_OUT)/$(1).log 2>&1; tail -1 $(SIGNOFF_WHOLE_OUT)/$(1).log; \
+	  tail -1 $(SIGNOFF_MEMORY_LOG)
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	  $(SIGNOFF_WHOLE_OUT)/$(1)/report.json || echo $(1) >> $(SIGNOFF_MISSED)
 endef
@@ -356,9 +366,9 @@ endef
 signoff: platform
 	$(MAKE) final-partition final-top views
 	@mkdir -p $(SIGNOFF_WHOLE_OUT)
-	@rm -f $(SIGNOFF_MISSED) && touch $(SIGNOFF_MISSED)
-	$(call signoff_level,gbs_partition)
-	$(call signoff_level,gbs_top)
+	@rm -f $(SIGNOFF_MISSED) $(SIGNOFF_MEMORY_LOG) && touch $(SIGNOFF_MISSED)
+	$(call signoff_level,gbs_partition,$(SIGNOFF_JOBS))
+	$(call signoff_level,gbs_top,$(SIGNOFF_TOP_JOBS))
 	@for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory -k $$script || echo $$script >> $(SIGNOFF_MISSED); \
 	done
