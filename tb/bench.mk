@@ -27,10 +27,16 @@ BENCH_INCLUDES := tb/gbs_top_harness.svh
 BENCH_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_SIM_CELLS := tb/sim_icg_cell.sv
 
+# Sign-off takes twelve runs at most, so it runs the start offset patterns
+# inside pass2; make bench also runs their own entry.
 BENCH_TESTS := workload merge buckets endmark stray core_reset fab_reset \
-               backpressure pass2 desc ahb reset_pulse
+               backpressure pass2 desc ahb reset_pulse offsets
 
-.PHONY: bench bench-verilator
+.PHONY: bench bench-verilator bench-offsets
+
+# The start offset patterns alone, as CI runs them
+bench-offsets:
+	$(MAKE) --no-print-directory bench BENCH_TESTS=offsets
 
 # Every run in the four-state simulator
 bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES)
