@@ -958,6 +958,91 @@ the first freeze the last changes were the port reset synchronizers of the row
 ingress and the line merge (cb517e5, design review R6) and the reset
 qualification of the assertions (a90689d and 6da6d51).
 
+1.25 GHz speed grade
+====================
+
+The grade ``g125`` is the same block with ``core_clk`` at 1.25 GHz (800 ps). It
+keeps the outline, pin map, partitions, macros, channels and RTL of release 1.0
+and every target but the core period, and it builds beside release 1.0 with
+``make GRADE=g125``. The fabric clock, scan shift, uncertainties, insertion and
+skew limits, hold margin at FF, SLVT cap and IR shares do not change.
+
+Constraints
+-----------
+
+``constraints/grade.tcl`` holds the core period and the row and line budgets of
+each grade, and both levels' constraints read it, so the two grades share every
+other line. The neighbouring units keep their shares of the cycle, so the
+budgets scale with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - path
+     - release 1.0, 869 ps
+     - grade, 800 ps
+   * - ``row_*`` and ``line_ready`` in, to the first register
+     - 869 - 350 - 25 = 494 ps
+     - 800 - 322 - 25 = 453 ps
+   * - last register to ``line_*`` and ``row_ready`` out
+     - 869 - 390 - 25 = 454 ps
+     - 800 - 359 - 25 = 416 ps
+   * - tail loop, one cycle
+     - 844 ps less derates
+     - 775 ps less derates
+   * - partition boundary, top side (55%)
+     - 478 ps
+     - 440 ps
+   * - partition boundary, inside the partition
+     - 366 ps
+     - 335 ps
+   * - top scan ports in the functional mode (a fifth)
+     - 174 ps
+     - 160 ps
+   * - crossings between ``core_clk`` and ``fab_clk``
+     - 869 ps
+     - 800 ps
+
+The partition's port budget stays at 45% of the period, because the top's side
+still carries the long wires over the neighbouring partition. Inside the
+partition a port reaches its register through buffers only, so 335 ps is ample.
+The tail loop loses 69 ps. With the tail memory's 240 ps of derated clock to
+output at SS, about 535 ps remain for the bank mux, the bypass, the compare and
+the add, against 600 ps in release 1.0.
+
+Clocking
+--------
+
+The tree keeps release 1.0's structure: the top trunk to a tap at each partition
+clock pin and strip, the engine RAMs clocked two levels early inside the
+partition, and the macro clocks gated per access. The insertion limit of 640 ps
+and the skew limit of 120 ps do not depend on the period, so the top balances
+every group to the same stated mean arrival as release 1.0, 560 ps at SS, unless
+the grade's routed partition moves its insertion. ``make GRADE=g125 clock-top``
+measures the result on the routed layouts.
+
+Vt and sizing
+-------------
+
+Synthesis maps to LVT, and timing repair at each stage may swap a cell to SLVT
+or size it up only where a path misses. SLVT is a cap of 25% of the instances,
+not a target, and ``make counts`` reports its share for each level and in all at
+each stage. A faster cell also shortens the paths that hold checks at FF, so
+the hold margins stay as in release 1.0: 8 ps inside the partition, which covers
+the 4 to 6 ps by which flat timing reads hold worse than the partition alone,
+and 10 ps at the top.
+
+Changes
+-------
+
+The grade needs no floorplan, tree or RTL change as planned. The partition
+routed at 869 ps with 42 ps of setup slack at SS and the top with 56 ps, so both
+start about 27 and 13 ps short of 800 ps, which is within reach of Vt swaps and
+sizing. An RTL change would need a timing report that sizing, Vt, placement and
+useful skew cannot close, and could not change the latency at the ports or the
+tail loop's behaviour.
+
 Release
 =======
 
