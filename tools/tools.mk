@@ -8,7 +8,8 @@ PNR     ?= laypnr
 SIM     ?= poppy
 EQCHECK ?= eqcheck
 
-# Synthesis of one level.
+# Synthesis of one level. A warning about the constraints fails it, since
+# synthesis then goes on with no clock and builds for area.
 # $(call run_synthesis,TOP,OUT_DIR,SDC,SOURCES,MORE) writes OUT_DIR/synth.v
 # and its reports; MORE takes key=value words of tools/synth.tcl, such as
 # macros=, blackboxes=, params= and max_cells=.
@@ -18,6 +19,8 @@ define run_synthesis
 	$(SYNTH) tools/synth.tcl top=$(1) files=$(2)/synth_files.txt sdc=$(3) out=$(2) \
 	  platform=$(PLATFORM) sdc_dir=/opt/signoff threads=$(THREADS) $(5) \
 	  > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@if grep -m5 -E '^(Warning|Error): \[SDC-' $(2)/synth.log; then \
+	  echo "synthesis: the constraints of $(1) did not read cleanly, see $(2)/synth.log"; rm -f $(2)/synth.v; exit 1; fi
 	@grep -E '^(synthesis|Note: \[FLOW-04[02]\])' $(2)/synth.log
 endef
 
