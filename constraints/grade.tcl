@@ -18,4 +18,6 @@ set gbs_grade [expr {[info exists ::env(GBS_GRADE)] ? $::env(GBS_GRADE) : ""}]
 if {![dict exists $gbs_grades $gbs_grade]} {
   error "constraints/grade.tcl: unknown speed grade '$gbs_grade'"
 }
-dict with gbs_grades $gbs_grade {}
+foreach {name value} [dict get $gbs_grades $gbs_grade] {
+  set $name $value
+}
