@@ -393,3 +393,45 @@ and the run that shows the fix.
      - Placement gives the port gate the synchronizer's output through a cell
        of its own beside the pin, and puts the other loads behind a buffer.
      - stage check of ``4_cts.log`` in CI (+5.3 ps at SS)
+
+Review of release 1.0
+=====================
+
+The last review of release 1.0 read its whole runs and the bench changes that
+followed it. Its three findings change no design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - In every whole run of the top (at 9a0b9be, 435f4f0 and 166a274, eight
+       checks at a time) one proof step of the mutant check was killed with
+       signal 9 while the DRC deck ran beside it, so the top's 26 of 30 caught
+       mutants rest on the bench alone.
+     - moderate
+     - ``make signoff`` runs the top four checks at a time
+       (``SIGNOFF_TOP_JOBS``) and writes each run's peak memory, summed over its
+       process tree, to ``memory.log``. A killed or timed-out proof is written
+       down as such.
+     - the mutant items and ``memory.log`` of each later whole run of the top
+   * - V2
+     - The start offset patterns' own dispatch entry (``+test=offsets``) was
+       run by no make target and no sign-off run, so it could break unseen. The
+       same patterns run inside the pass2 run.
+     - minor
+     - ``make bench`` runs it with the other entries, and CI runs it alone
+       (``make bench-offsets``).
+     - CI
+   * - V3
+     - ``offset_rows`` in ``tb/gbs_tb.sv`` repeats the digit shuffle of
+       ``spread_rows``, beside the shared ``shuffle_rows`` for rows.
+     - minor
+     - None for now. The bench is locked as released while the 1.25 GHz grade
+       is judged on it, so the repeat stays until the bench is next opened.
+     - none
