@@ -553,8 +553,8 @@ cross a neighbouring partition.
 Each path between the two clocks is bounded by a maximum delay of one core
 period, with the clock latency left out and no hold check. The handshake keeps
 the address and data still from request to acknowledge, and the request passes
-two flops of the receiving clock, whose period is at least 869 ps, so the data has
-settled before the request is seen.
+two flops of the receiving clock, whose period is at least 800 ps in either
+grade, so the data has settled before the request is seen.
 
 The core insertion delay, partitions included, must be at most 640 ps at SS with
 skew at most 120 ps, to balance with the neighbouring scan and DMA units. We plan
@@ -1006,10 +1006,25 @@ budgets scale with the period.
 
 The partition's port budget stays at 45% of the period, because the top's side
 still carries the long wires over the neighbouring partition. Inside the
-partition a port reaches its register through buffers only, so 335 ps is ample.
-The tail loop loses 69 ps. With the tail memory's 240 ps of derated clock to
-output at SS, about 535 ps remain for the bank mux, the bypass, the compare and
-the add, against 600 ps in release 1.0.
+partition a port reaches its register through buffers only, but the line
+outputs leave from the queue's entry registers through a QN pin and two
+buffers, about 280 ps, so 335 ps leaves little margin there. The budget moves
+to 55% only if the partition's routed port paths miss it.
+
+The tail loop loses 69 ps. The tail bank's read clock comes through its access
+gate about 40 ps after the registers' mean, and with the macro's 240 ps of
+derated clock to output at SS and the capture setup, about 475 ps remain for
+the bank mux, the bypass, the compare and the add. Synthesized for the period,
+that logic needs about 300 ps.
+
+The shift mode keeps the functional row and line budgets and the one-period
+bound on ``core_rst_n``, so its constraints change with the grade too. Its
+closest path, ``core_rst_n`` to ``line_valid``, read +153.8 ps flat in release
+1.0 and loses 38 ps.
+
+Sign-off holds the registers of port paths within 5% of the period of their
+mean clock arrival, which is 40 ps at 800 ps against 43 ps. Release 1.0's
+whole runs read 26.7 ps in the partition and 22.0 ps at the top.
 
 Clocking
 --------
@@ -1025,9 +1040,10 @@ measures the result on the routed layouts.
 Vt and sizing
 -------------
 
-Synthesis maps to LVT, and timing repair at each stage may swap a cell to SLVT
-or size it up only where a path misses. SLVT is a cap of 25% of the instances,
-not a target, and ``make counts`` reports its share for each level and in all at
+Synthesis maps to LVT and takes SLVT for its latest paths, and timing repair at
+each stage swaps cells between the two and resizes them by slack, on paths that
+meet as well as those that miss. SLVT is a cap of 25% of the instances, not a
+target, and ``make counts`` reports its share for each level and in all at
 each stage. A faster cell also shortens the paths that hold checks at FF, so
 the hold margins stay as in release 1.0: 8 ps inside the partition, which covers
 the 4 to 6 ps by which flat timing reads hold worse than the partition alone,
@@ -1041,7 +1057,11 @@ routed at 869 ps with 42 ps of setup slack at SS and the top with 56 ps, so both
 start about 27 and 13 ps short of 800 ps, which is within reach of Vt swaps and
 sizing. An RTL change would need a timing report that sizing, Vt, placement and
 useful skew cannot close, and could not change the latency at the ports or the
-tail loop's behaviour.
+tail loop's behaviour. The top's worst class at 869 ps, the merge grant into the
+line queue, starts 13 ps short and moved by about 75 ps between similar layouts
+of release 1.0. Should sizing and Vt not close it, a register on the grant
+would add a cycle of merge latency, which the pass-2 budget can take (1,586 of
+1,600 cycles), but it changes the line port's timing and needs a review.
 
 Release
 =======
