@@ -83,6 +83,22 @@ file delete -force $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 set violations [router_violations $drc_report]
 
+# Where new cells crowd the pin edges of the register files, the router can
+# leave violations that further calls on the same wires do not clear. Every
+# signal wire is then taken out and the partition routed again on the global
+# routes.
+if {$violations > $violations_before} {
+  puts "eco: $violations router violations left, every signal net routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+  set violations [router_violations $drc_report]
+}
+
 write_db $::env(RESULTS_DIR)/5_eco.odb
 write_def $::env(RESULTS_DIR)/5_eco.def
 
