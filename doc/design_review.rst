@@ -435,3 +435,103 @@ followed it. Its three findings change no design.
      - None for now. The bench is locked as released while the 1.25 GHz grade
        is judged on it, so the repeat stays until the bench is next opened.
      - none
+
+1.25 GHz grade review
+=====================
+
+The plan of the 1.25 GHz grade (``spec.rst``, 1.25 GHz speed grade) was
+reviewed against the requirements by working the worst path classes of release
+1.0, hold, the tail loop, the drain gather and merge, the clock limits, scan
+shift and the partition boundary through it at 800 ps, partly on the grade's
+first partition layout. Figures of the grade's layouts are in
+``runs/grade_g125.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Synthesis could not read the grade table (its Tcl has no ``dict
+       with``), so ``create_clock`` failed and both grades, release 1.0
+       included, were synthesized untimed for area (0.2% SLVT against 4.2%).
+     - serious
+     - The table sets its entries one by one, and any warning about the
+       constraints now fails synthesis. Release 1.0's netlists rebuild
+       byte-equal to its CI build.
+     - the synthesis recipe in CI, at both grades
+   * - G2
+     - The tree stage's skew report puts an engine RAM clock at 141 ps (early)
+       and a bucket bank read clock at 379 ps (late) in the grade's partition,
+       which read as a spread of about 166 ps inside one partition against
+       the 120 ps limit.
+     - serious
+     - Release 1.0's tree stage read alike (143 to 361 ps) and its routed flat
+       spread was 64 ps in each partition, since that report mixes early and
+       late derates. The grade is judged on its routed layouts, with no
+       derate, over all 58,387 sinks.
+     - ``make GRADE=g125 clock-top``
+   * - G3
+     - Sign-off holds port registers within 5% of the period of their mean
+       arrival, 40 ps at 800 ps, while the plan said no skew limit changes. An
+       early routed partition read 42.5 ps.
+     - serious
+     - The plan states the 40 ps limit. Release 1.0 read 26.7 ps in the
+       partition and 22.0 ps at the top.
+     - sign-off ``clocks`` of the grade's runs
+   * - G4
+     - The top's worst class at 869 ps, the merge grant into the line queue
+       (+55.8 ps routed, +63.7 ps in sign-off), becomes -13.2 ps at 800 ps, and
+       moved by about 75 ps between similar layouts of release 1.0.
+     - serious
+     - The plan states the fallback, a register on the grant (one more cycle
+       of merge latency, pass 2 at about 1,587 of 1,600 cycles), taken only if
+       sizing and Vt fail on the grade's top.
+     - the top's stage checks at 800 ps in CI
+   * - G5
+     - The plan gave the tail loop 535 ps for its logic. Counting the tail
+       bank's gated read clock (about 43 ps late) and the capture setup leaves
+       about 475 ps.
+     - minor
+     - The plan's figure is corrected. A timed netlist needs about 300 ps.
+     - sign-off ``slack`` of the grade's partition
+   * - G6
+     - The 45% partition share leaves the line outputs little margin (+11.4 ps
+       at global route in the first grade layout) while a top-side crossing
+       uses about 140 to 170 ps of its 440 ps.
+     - minor
+     - The share stays at 45% unless the routed partition misses its port
+       budget, which the plan now says.
+     - the grade partition's port items in sign-off
+   * - G7
+     - The plan said scan shift does not change with the grade, but the shift
+       constraints keep the functional row, line and reset bounds.
+       ``core_rst_n`` to ``line_valid`` goes from +153.8 to about +116 ps.
+     - minor
+     - The plan says so.
+     - ``make GRADE=g125 flat-timing`` in the shift mode
+   * - G8
+     - The reset sweep's bench fixes the core period at 869 ps and builds in
+       release 1.0's folder, so the grade's 800:1333 phases are not swept.
+     - minor
+     - None in this release: the bench is locked as released. The sweep's
+       bound of 12 fabric cycles is easier at the shorter core period.
+     - none, listed in the README
+   * - G9
+     - The top's pending IR row names ``gbs_top``, so the grade's top would end
+       FAIL and not OPEN on the same tool fault.
+     - minor
+     - A ``gbs_top_g125:ir`` row, only with the evidence from the grade's own
+       run and ``make GRADE=g125 ir-partition-load`` passing.
+     - the grade's whole run of the top
+   * - G10
+     - The plan said synthesis maps to LVT and repair acts only where paths
+       miss. Synthesis takes SLVT for late paths, and repair after the tree
+       resized 2,820 cells, 1,256 of them Vt swaps.
+     - minor
+     - The plan's text is corrected.
+     - ``make GRADE=g125 counts``
