@@ -85,12 +85,13 @@ set violations [router_violations $drc_report]
 
 # Where new cells crowd the pin edges of the register files, the router can
 # leave violations that further calls on the same wires do not clear. Every
-# signal wire is then taken out and the partition routed again on the global
-# routes.
+# data wire is then taken out and routed again on the global routes. The
+# clock nets keep their wires, since routed afresh they lost their balance
+# (-85 ps of setup at SS).
 if {$violations > $violations_before} {
-  puts "eco: $violations router violations left, every signal net routed again"
+  puts "eco: $violations router violations left, every data net routed again"
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
