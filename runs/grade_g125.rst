@@ -1,0 +1,161 @@
+=====================================
+1.25 GHz grade: paths, layouts, ECO
+=====================================
+
+Release 1.0's paths at 800 ps
+=============================
+
+Release 1.0's routed layouts (the CI build of c7599e3, whose layouts equal
+those of 435f4f0) were timed flat at SS, with each partition copy read from the
+partition's own netlist and parasitics, once at 869 ps and once at 800 ps
+(``scripts/path_classes.tcl``, ``GBS_GRADE`` empty and ``g125``). The worst
+path at 869 ps reads +42.3 ps, as ``make flat-timing`` recorded (+42.2 ps).
+Every one of the 76 endpoints under 69 ps at 869 ps goes negative at 800 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 12 40
+
+   * - class
+     - endpoints under 0 at 800
+     - 869 ps
+     - 800 ps
+     - what sets it, and the lever
+   * - sort engine totals (``high_total``, ``low_total``)
+     - 32
+     - +42.3
+     - -26.7
+     - a ripple of full adders with almost no wire; synthesis for the period
+       and Vt
+   * - tail loop (``u_tail.stage3_value``)
+     - 20
+     - +44.0
+     - -25.0
+     - the stage-3 bypass shares a net with the tail banks' write data, which
+       carries six hold buffers (171 ps) for the macros; placement and hold
+       repair on the macro branch, Vt
+   * - bank mux and macro paths
+     - 27
+     - +49.9
+     - -19.1
+     - the macro's 240 ps derated clock to output and a gated read clock 27 ps
+       after the registers; 15 of 17 cells already SLVT, so sizing of the mux
+   * - merge crossing (``u_merge.g_queue.line_q``)
+     - 19
+     - +57.2
+     - -11.8
+     - the grant's select tree (six buffers, 173 ps) and two hold buffers at
+       the D pins; sizing, Vt, the fallback of the plan if both fail
+   * - histogram, distributor
+     - 0
+     - +69.1, +73.3
+     - +0.1, +4.3
+     - carry chains; Vt
+   * - partition boundary
+     - 0
+     - +99.5
+     - +30.5
+     - repeater chain with 66 ps of wire; none needed
+   * - port paths
+     - 0
+     - +72.5
+     - +31.5
+     - the input budget falls by 28 ps with the period; none needed
+   * - drain gather
+     - 0
+     - +130.5
+     - +61.5
+     - none needed
+
+Hold at FF reads at least +11.0 ps in every class at 800 ps, the worst on
+scan-stitch paths into SI pins. TT, SS hold and the shift mode were not run
+here. Macro paths rest on the macros' typical-only Liberty.
+
+Every class that misses is register to register logic with little wire, so
+the grade starts from synthesis for 800 ps, Vt swaps and sizing, as the plan
+says, with no floorplan change.
+
+The grade's partition
+=====================
+
+All runs are ``make GRADE=g125 THREADS=8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - stage (SS setup, FF hold)
+     - untimed netlist
+     - timed netlist
+     - release 1.0 at 869
+     - note
+   * - synthesis
+     - 0.2% SLVT
+     - 5.0% SLVT, 800 missed by 5 ps (estimate)
+     - 4.2% SLVT
+     - the untimed build came from the grade table that synthesis could not
+       read (design review G1)
+   * - placement
+     - +33.7 ps, 4.2% SLVT
+     - +46.2 ps, 2.3% SLVT
+     - +67.3 ps, 2.5% SLVT
+     -
+   * - clock tree
+     - +13.4 / +8.0 ps
+     - +26.4 / +8.0 ps
+     - +48.4 / +8.0 ps
+     - mean insertion 292.0 ps (timed), 294.0 ps (release)
+   * - global route
+     - +11.4 / +8.0 ps
+     - +10.5 / +4.0 ps
+     - +8.7 / +8.0 ps
+     - 0 gcell edges over capacity in each
+   * - detailed route
+     - 0 violations
+     - 0 violations
+     - 0 violations
+     -
+   * - ECO, extracted before
+     - +20.1 / +7.6 ps
+     - -1.4 / +7.7 ps, 4 slews
+     - +42.3 / +7.3 ps
+     -
+   * - ECO, after
+     - +20.1 / +9.9 ps, clean
+     - see below
+     - +42.2 / +11.0 ps, clean
+     -
+
+The ECO of the timed layout repairs setup at one endpoint
+(``u_queue.entry_line[0][111]``), four slews and hold to 8 ps at FF, which
+adds about 1,100 cells. Its incremental detailed route did not close:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - attempt
+     - router violations left
+   * - incremental route of the changed nets
+     - 15, all at the lower corners and pin edges of the register-file banks
+       at y = 98 um (x = 135, 164 and 172 to 181 um)
+   * - a further call on the same wires
+     - 14
+   * - the nets in violation routed afresh
+     - 51
+   * - hold repaired to 6 ps only (403 cells), then a further call
+     - 25 and 25
+   * - every signal net routed again on the global routes
+     - 0, but -85.2 ps at SS: the clock nets, routed afresh, lost their
+       balance
+   * - every data net routed again, the clock wires kept
+     - running at the time of this record
+
+The violations sit where the ECO's new cells reach the banks' pins, which the
+route stage's own detailed route, with every net free, had routed clean. The
+partition ECO now routes every data net again when its incremental route
+leaves violations (``flow/partition/eco.tcl``); release 1.0's ECO routes clean
+and never takes that branch.
+
+Not run yet on the grade: the top beyond placement with a timed netlist, the
+whole sign-off runs, ``make clock-top``, flat timing and the views.
