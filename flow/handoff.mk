@@ -26,6 +26,28 @@ $(FLAT_TARGETS): private export REPORT = $(TOP_DIR)/6_final_flat_$(patsubst flat
 $(FLAT_TARGETS): flat-timing-%: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
 	$(call run_layout,scripts/flat_timing.tcl,$(TOP_DIR)/6_final_flat_$*.log)
 
+# Worst setup paths of the routed top by class at SS, timed flat, with the
+# endpoints under PATH_CLASS_MARGIN ps counted (runs/grade_g125.rst)
+PATH_CLASS_MARGIN ?= 0
+
+.PHONY: path-classes
+
+path-classes: private export PLATFORM_DIR = $(PLATFORM)
+path-classes: private export CORNER = SS
+path-classes: private export CHECKS = setup
+path-classes: private export SETUP_MARGIN = $(PATH_CLASS_MARGIN)
+path-classes: private export TOP_SDC := $(TOP_SDC)
+path-classes: private export TOP_NETLIST = $(TOP_DIR)/6_final.v
+path-classes: private export TOP_SPEF = $(TOP_DIR)/6_final.spef
+path-classes: private export PARTITION_NETLIST = $(PARTITION_DIR)/6_final.v
+path-classes: private export PARTITION_SPEF = $(PARTITION_DIR)/6_final.spef
+path-classes: private export REPORT = $(TOP_DIR)/6_final_path_classes.rpt
+
+path-classes: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
+	sta -no_splash -threads $(THREADS) -exit scripts/path_classes.tcl > $(TOP_DIR)/6_final_path_classes.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/6_final_path_classes.log; exit 1; }
+	@grep -v '^read ' $(TOP_DIR)/6_final_path_classes.log | tail -30
+
 # The shift mode at the slow and the fast corner, with the shift constraints
 FLAT_SHIFT_CORNERS := SS FF
 FLAT_SHIFT_TARGETS := $(addprefix flat-timing-shift-,$(FLAT_SHIFT_CORNERS))
