@@ -363,6 +363,43 @@ enter on the west edge and lines leave on the east edge, so the accelerator's
 floorplan is simplest with each DMA west of its unit and the memory path east
 of it.
 
+1.25 GHz grade
+==============
+
+The 1.25 GHz grade (``make GRADE=g125``) has the same outline, pins, power pins,
+macros, reset and AHB-Lite behaviour as release 1.0. Only ``core_clk`` and the
+budgets that follow from it differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - release 1.0
+     - 1.25 GHz grade
+   * - ``core_clk`` period
+     - 869 ps
+     - 800 ps
+   * - input delay, ``row_*`` and ``line_ready``
+     - 350 ps
+     - 322 ps
+   * - output delay, ``line_*`` and ``row_ready``
+     - 390 ps
+     - 359 ps
+   * - scan ports in the functional mode, each way
+     - 174 ps
+     - 160 ps
+   * - bound on the crossings and on ``core_rst_n``
+     - 869 ps
+     - 800 ps
+   * - ``fab_clk``, AHB-Lite budgets, shift mode
+     - as above
+     - the same
+
+The grade's insertion delay, skew and power at SS are not yet measured, since
+its layouts are not closed (``runs/grade_g125.rst``). Its views will be
+committed in ``views/g125/``.
+
 Hand-off
 ========
 
