@@ -3,7 +3,7 @@
 # the core period of the speed grade
 source constraints/grade.tcl
 set period $core_period
-set port_share 0.55
+set port_share $top_port_share
 
 # core clock
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -31,7 +31,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
 set_load 4.0 [all_outputs]
 
-# The top drives and takes every port from a register and keeps 55% of the
+# The top drives and takes every port from a register and keeps its share of the
 # period on its side, so the partition has the rest from and to the mean clock
 # arrival at its registers.
 source /opt/signoff/sdc.tcl

@@ -504,8 +504,9 @@ first partition layout. Figures of the grade's layouts are in
        at global route in the first grade layout) while a top-side crossing
        uses about 140 to 170 ps of its 440 ps.
      - minor
-     - The share stays at 45% unless the routed partition misses its port
-       budget, which the plan now says.
+     - The routed partition did miss (``out_line[81]`` at -38.7 ps after the
+       ECO), so in the grade the partition has 55% and the top 45% (360 ps,
+       about twice what its longest crossing needs).
      - the grade partition's port items in sign-off
    * - G7
      - The plan said scan shift does not change with the grade, but the shift

@@ -991,12 +991,12 @@ budgets scale with the period.
    * - tail loop, one cycle
      - 844 ps less derates
      - 775 ps less derates
-   * - partition boundary, top side (55%)
+   * - partition boundary, top side (55%, then 45%)
      - 478 ps
-     - 440 ps
+     - 360 ps
    * - partition boundary, inside the partition
      - 366 ps
-     - 335 ps
+     - 415 ps
    * - top scan ports in the functional mode (a fifth)
      - 174 ps
      - 160 ps
@@ -1004,12 +1004,13 @@ budgets scale with the period.
      - 869 ps
      - 800 ps
 
-The partition's port budget stays at 45% of the period, because the top's side
-still carries the long wires over the neighbouring partition. Inside the
-partition a port reaches its register through buffers only, but the line
-outputs leave from the queue's entry registers through a QN pin and two
-buffers, about 280 ps, so 335 ps leaves little margin there. The budget moves
-to 55% only if the partition's routed port paths miss it.
+In the grade the partition has 55% of the period at its ports and the top
+45%, the other way round from release 1.0. Inside the partition a port reaches
+its register through buffers only, but the line outputs leave from the
+queue's entry registers through a QN pin and two buffers, about 280 ps, and
+the grade's routed partition missed 335 ps on three of them by up to 39 ps.
+The top's longest crossing, a 200 um run on M6 and M7 between two repeaters,
+needs about 170 ps of its 360 ps.
 
 The tail loop loses 69 ps. The tail bank's read clock comes through its access
 gate about 40 ps after the registers' mean, and with the macro's 240 ps of

@@ -20,13 +20,15 @@ name = "shift"
 sdc = ["constraints/gbs_partition_shift.sdc"]
 vars = { GBS_GRADE = "g125" }
 
-# The top keeps 55% of the period for its own wires, as in release 1.0, so
-# the partition's budget is the other 45% of 800 ps.
+# The top keeps 45% of the period for its own wires, 360 ps of 800, which
+# is twice what its longest crossing needs, so the partition has the other
+# 55%: its line outputs leave through the queue's entry registers and two
+# buffers, which at 800 ps missed a 335 ps budget.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.440]
-output_ns = [0.0, 0.440]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"
