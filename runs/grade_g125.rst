@@ -149,13 +149,28 @@ adds about 1,100 cells. Its incremental detailed route did not close:
      - 0, but -85.2 ps at SS: the clock nets, routed afresh, lost their
        balance
    * - every data net routed again, the clock wires kept
-     - running at the time of this record
+     - 0, at -38.7 ps at SS and +9.4 ps hold at FF
 
 The violations sit where the ECO's new cells reach the banks' pins, which the
 route stage's own detailed route, with every net free, had routed clean. The
 partition ECO now routes every data net again when its incremental route
 leaves violations (``flow/partition/eco.tcl``); release 1.0's ECO routes clean
-and never takes that branch.
+and never takes that branch. Each such ECO takes about 36 minutes.
 
-Not run yet on the grade: the top beyond placement with a timed netlist, the
-whole sign-off runs, ``make clock-top``, flat timing and the views.
+The layout it gave misses setup only at three line outputs, against the
+partition's 335 ps port budget:
+
+.. code-block:: text
+
+   out_line[81] (output)   607.25  645.91  -38.66 (VIOLATED)
+   out_line[186] (output)  607.25  633.94  -26.69 (VIOLATED)
+   out_line[241] (output)  607.25  632.84  -25.59 (VIOLATED)
+   u_queue.entry_line[0][279]$_DFFE_PP_/D   1048.68 1033.12   15.55 (MET)
+
+Register paths keep +15.5 ps. This is design review G6, so the grade now gives
+the partition 55% of the period at its ports and the top 45% (360 ps), and
+the partition flow runs again from synthesis with that budget.
+
+Not run yet on the grade: that run's layouts, the top beyond placement with a
+timed netlist, the whole sign-off runs, ``make clock-top``, flat timing and
+the views.
