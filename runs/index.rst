@@ -229,3 +229,21 @@ record says what was read and decided.
      - -
      - -
      - -
+   * - grade_g125, release 1.0 at 800 ps
+     - both, c7599e3 layouts
+     - flat timing at SS, 869 and 800 ps
+     - -26.7 (800 ps)
+     - -
+     - +11.0 (FF)
+     - -
+     - -
+     - -
+   * - grade_g125, timed netlist
+     - partition g125, af8d3bd
+     - ECO, every data net routed again
+     - -38.7 (ports)
+     - -90.9
+     - +9.4
+     - 0
+     - 0
+     - -
