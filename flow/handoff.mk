@@ -70,13 +70,17 @@ $(FLAT_SHIFT_TARGETS): flat-timing-shift-%: $(TOP_DIR)/6_final.odb $(PARTITION_D
 	$(call run_layout,scripts/flat_timing.tcl,$(TOP_DIR)/6_final_flat_shift_$*.log)
 
 # Instances, macros and SLVT share of each level and of the chip, the
-# partition's utilization and the top's outline, as placed and final
+# partition's utilization and the top's outline, as placed and final; the
+# SLVT share at the tree and route stages too
 COUNT_LEFS = $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(PARTITION_MACROS),$(PLATFORM)/lef/$(macro).lef)
 
 counts: $(PARTITION_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
 	python3 scripts/count_cells.py --partition $(PARTITION_DIR)/3_place.def $(PARTITION_DIR)/6_final.def \
-	  --top $(TOP_DIR)/3_place.def $(TOP_DIR)/6_final.def $(COUNT_LEFS)
+	  --top $(TOP_DIR)/3_place.def $(TOP_DIR)/6_final.def \
+	  $(foreach level,partition top,--stage $(level) tree $(if $(filter top,$(level)),$(TOP_DIR),$(PARTITION_DIR))/4_cts.def \
+	    --stage $(level) routed $(if $(filter top,$(level)),$(TOP_DIR),$(PARTITION_DIR))/5_route.def) \
+	  $(COUNT_LEFS)
 
 # Each of the project's checks must fail on its bad input from tests/cases, with
 # status 1 (a missed target) and not 2 (a check that can't run).

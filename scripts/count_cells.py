@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Hold both levels' layouts to the size, SLVT, utilization and outline targets.
 
-    count_cells.py --partition PLACED_DEF FINAL_DEF --top PLACED_DEF FINAL_DEF LEF...
+    count_cells.py --partition PLACED_DEF FINAL_DEF --top PLACED_DEF FINAL_DEF
+                   [--stage LEVEL STAGE DEF]... LEF...
 
-Exits 0 when every target holds, 1 when one fails, 2 when the check can't run.
+Each --stage adds a layout between placement and the final stage (the tree
+and the route, for instance), whose SLVT share is reported and held to the
+cap like the placed and final ones. Exits 0 when every target holds, 1 when one fails, 2 when the check can't run.
 """
 
 import argparse
@@ -102,6 +105,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--partition", nargs=2, required=True, metavar=("PLACED", "FINAL"))
     parser.add_argument("--top", nargs=2, required=True, metavar=("PLACED", "FINAL"))
+    parser.add_argument("--stage", nargs=3, action="append", default=[], metavar=("LEVEL", "STAGE", "DEF"))
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--flow", default=str(Path(__file__).resolve().parent.parent / "flow"))
     arguments = parser.parse_args()
@@ -116,7 +120,13 @@ def main():
         halo = float(match.group(1))
         levels = {}
         for level, paths in (("partition", arguments.partition), ("top", arguments.top)):
-            levels[level] = {stage: tally(path, masters) for stage, path in zip(("placed", "final"), paths)}
+            levels[level] = {"placed": tally(paths[0], masters)}
+            for stage_level, stage, path in arguments.stage:
+                if stage_level not in ("partition", "top"):
+                    raise CheckError("--stage names level %s, not partition or top" % stage_level)
+                if stage_level == level:
+                    levels[level][stage] = tally(path, masters)
+            levels[level]["final"] = tally(paths[1], masters)
     except (CheckError, OSError) as error:
         print("FAIL  counts can't run: %s" % error)
         return 2
@@ -150,11 +160,12 @@ def main():
     shares = {}
     for level, stages in levels.items():
         shares[level] = {stage: share(figures["slvt"], figures["instances"]) for stage, figures in stages.items()}
-    shares["chip"] = {stage: share(chip(stage, "slvt"), chip(stage, "instances")) for stage in ("placed", "final")}
+    both = [stage for stage in levels["partition"] if stage in levels["top"]]
+    shares["chip"] = {stage: share(chip(stage, "slvt"), chip(stage, "instances")) for stage in both}
     for level, values in shares.items():
         report.item(max(values.values()) <= SLVT_LIMIT, level + " SLVT",
-                    "%.1f%% of instances final, %.1f%% placed (at most %.0f%%)" % (
-                        values["final"], values["placed"], SLVT_LIMIT))
+                    "%s of instances (at most %.0f%%)" % (
+                        ", ".join("%.1f%% %s" % (value, stage) for stage, value in values.items()), SLVT_LIMIT))
 
     # Partition utilization: judged as placed, where the flow starts it
     placed = utilization(levels["partition"]["placed"], halo)

@@ -643,3 +643,4 @@ puts [format "timing: after the tree, worst setup slack %.1f ps, total %.1f ps, 
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 write_db $::env(TOP_CTS_DB)
+write_def [file rootname $::env(TOP_CTS_DB)].def

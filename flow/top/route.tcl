@@ -77,3 +77,4 @@ if {$antennas > 0} {
 puts "timing: detailed route, $violations violations, $antennas antenna violations"
 
 write_db $::env(TOP_ROUTED_DB)
+write_def [file rootname $::env(TOP_ROUTED_DB)].def
