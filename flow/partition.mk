@@ -84,11 +84,23 @@ $(PARTITION_DIR)/floorplan.key: FORCE | $(PARTITION_DIR)/synth.v
 
 place-partition: $(PARTITION_DIR)/3_place.odb
 
+# The density up to which global placement may pack cells where it reads
+# crowded routes, for each speed grade (none: the placer's own bound). In the
+# 1.25 GHz grade the timing-driven pass raised its target density from 0.65 to
+# 0.83, the cells crowded the mouths of the bank channels, and the detailed
+# router left 68 violations there. Bounded at 0.70 the same netlist read no
+# crowded routes at global route, and +36.7 ps against -39.5 ps at SS.
+# Release 1.0's placement rose to 0.69 and keeps the placer's bound.
+PARTITION_PLACE_MAX_DENSITY_ :=
+PARTITION_PLACE_MAX_DENSITY_g125 := 0.70
+PARTITION_PLACE_MAX_DENSITY := $(PARTITION_PLACE_MAX_DENSITY_$(GRADE))
+$(PARTITION_DIR)/3_place.odb: private export PLACE_MAX_DENSITY = $(PARTITION_PLACE_MAX_DENSITY)
+
 $(PARTITION_DIR)/3_place.odb: $(PARTITION_DIR)/place.key
 	$(call run_layout,flow/partition/place.tcl,$(PARTITION_DIR)/3_place.log)
 
 $(PARTITION_DIR)/place.key: FORCE | $(PARTITION_DIR)/2_floorplan.odb
-	$(call content_key,$(PARTITION_LAYOUT_COMMON) $(PARTITION_PLACE_TCL) $(PARTITION_DIR)/2_floorplan.odb)
+	$(call content_key,$(PARTITION_LAYOUT_COMMON) $(PARTITION_PLACE_TCL) $(PARTITION_DIR)/2_floorplan.odb,$(PARTITION_PLACE_MAX_DENSITY))
 
 cts-partition: $(PARTITION_DIR)/4_cts.odb
 

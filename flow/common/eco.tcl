@@ -115,3 +115,22 @@ proc eco_destroy_changed_wires {block cells_before pins_before} {
   puts "eco: repair added $added cells, removed $removed and resized or moved $changed,\
     [dict size $touched] nets changed, $destroyed of them still wired"
 }
+
+# Where the router leaves violations in crowded places (at the partition,
+# the corners and pin edges of the register-file banks), every data net is
+# taken out and routed again on its global route, from a clean start. The
+# clock nets keep their wires, since routed afresh they lost their balance
+# (-85 ps of setup at SS in one partition ECO). Returns the violations left.
+proc reroute_data_nets {block drc_report args} {
+  set nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  puts "reroute: wires of $nets data nets taken out, the clock nets kept"
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report {*}$args
+  return [router_violations $drc_report]
+}

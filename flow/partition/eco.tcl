@@ -83,21 +83,11 @@ file delete -force $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
 set violations [router_violations $drc_report]
 
-# Where new cells crowd the pin edges of the register files, the router can
-# leave violations that further calls on the same wires do not clear. Every
-# data wire is then taken out and routed again on the global routes. The
-# clock nets keep their wires, since routed afresh they lost their balance
-# (-85 ps of setup at SS).
+# Where new cells crowd the pin edges of the register-file banks, the router
+# can leave violations that further calls on the same wires do not clear.
 if {$violations > $violations_before} {
   puts "eco: $violations router violations left, every data net routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
-  set violations [router_violations $drc_report]
+  set violations [reroute_data_nets $block $drc_report -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1]
 }
 
 write_db $::env(RESULTS_DIR)/5_eco.odb

@@ -14,11 +14,18 @@ set db [ord::get_db]
 # Cells spread to 65% locally, a little above the 62% of the outline, so the
 # free channels at the macro pins keep room for repair and hold buffers.
 set density 0.65
-global_placement -routability_driven -density $density
+# PLACE_MAX_DENSITY, where the speed grade gives one, bounds the density to
+# which the routability mode may raise that target.
+set density_options {}
+if {[info exists ::env(PLACE_MAX_DENSITY)] && $::env(PLACE_MAX_DENSITY) ne ""} {
+  set density_options [list -routability_max_density $::env(PLACE_MAX_DENSITY)]
+}
+global_placement -routability_driven -density $density {*}$density_options
 source $flow_dir/scan_stitch.tcl
 
 # timing-driven placement
-global_placement -timing_driven -routability_driven -incremental -density $density -routability_target_rc_metric 0.85
+global_placement -timing_driven -routability_driven -incremental -density $density {*}$density_options \
+  -routability_target_rc_metric 0.85
 
 # repair
 estimate_parasitics -placement
