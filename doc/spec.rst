@@ -1064,6 +1064,14 @@ of release 1.0. Should sizing and Vt not close it, a register on the grant
 would add a cycle of merge latency, which the pass-2 budget can take (1,586 of
 1,600 cycles), but it changes the line port's timing and needs a review.
 
+The grade's partition bounds the density to which global placement's
+routability mode may raise its target at 0.70 (release 1.0 keeps the placer's
+own bound). Without it, the grade's timing-driven placement packed cells to
+0.83 and the mouths of the bucket-bank channels could not be routed; with it,
+some router violations remain on the gather multiplexers beside a bank's pin
+edge, so the grade's partition needs more room there before it routes
+(``runs/grade_g125.rst``).
+
 Release
 =======
 

@@ -171,6 +171,92 @@ Register paths keep +15.5 ps. This is design review G6, so the grade now gives
 the partition 55% of the period at its ports and the top 45% (360 ps), and
 the partition flow runs again from synthesis with that budget.
 
-Not run yet on the grade: that run's layouts, the top beyond placement with a
-timed netlist, the whole sign-off runs, ``make clock-top``, flat timing and
-the views.
+Routing at the 55% share
+========================
+
+Every run here is ``make GRADE=g125 THREADS=8`` from synthesis with the 55%
+share (commit 1b5aeec for the first, 54bd3f0 for the density bound), or, where
+the table says so, a script of the same steps on that run's database in a
+scratch folder at eight threads. Placement at four threads gave the same
+layout and figures as at eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - run
+     - placed, SS
+     - tree, SS / FF hold
+     - global route, SS / FF hold
+     - detailed route
+   * - flow of release 1.0
+     - +69.0 ps, 3.7% SLVT
+     - +52.3 / +8.0 ps
+     - -39.5 / +8.0 ps
+     - 68 violations
+   * - the same, every data net routed again (clock wires kept)
+     - 
+     - 
+     - 
+     - 131
+   * - the same tree, 30% of M2 to M4 taken off global routing at each bank
+       channel's mouths (global route only)
+     - 
+     - 
+     - -23.1 / +5.0 ps, 506 gcell edges over
+     - not run
+   * - placement density bounded at 0.70 (54bd3f0)
+     - +65.2 ps, 4.3% SLVT
+     - +37.5 / +8.0 ps
+     - +36.7 / +8.0 ps
+     - 38, then 33 after a further call
+   * - the bound, and every AO32 cell padded by a site on each side
+     - +58.6 ps, 2.9% SLVT
+     - +6.6 / +8.0 ps
+     - -50.0 / +8.0 ps, 22 gcell edges over
+     - 2,177
+   * - the bound's 33, the 24 cells at the violations padded and legalized
+       again, their nets routed again (scratch script)
+     - 
+     - 
+     - 
+     - 28
+   * - the same on those 28 with 87 cells padded and every cell within 2.5 um
+       free to move
+     - 
+     - 
+     - 
+     - 31
+
+The first run's router named a passage beside the banks at (128.8, 98.0) um
+as the cause: the mouth of the 12 um channel between bucket slots 3 and 4,
+where the channel meets the gather channel. Its global route had warned that
+9% of the partition asked for more than detailed routing can fill, up to 139%.
+Across the line y = 98.0 um between the two banks (x = 122.8 to 134.8 um), the
+routed wires counted 312 on M3 and 233 on M5, against about 333 and 250
+tracks, where release 1.0's layout has 281 and 213. M2 and M4 do not pass
+between the banks, and M6 is the top's. Of the grade's 337 wires there that
+reach no bank pin, 272 go to cells in the channel above the mouth, mostly the
+line queue's entry registers and the gather multiplexers; release 1.0 has 289
+and 255. Global placement's routability mode had raised its target density
+from 0.65 to 0.83 as it met the timing-driven pass's misses (release 1.0 went
+to 0.69).
+
+Bounding that density at 0.70 (``PARTITION_PLACE_MAX_DENSITY``, for the grade
+alone) removed the global router's warning and turned the global route's
+-39.5 ps into +36.7 ps. The mouth then carries 271 wires on M3 and 210 on M5.
+Its detailed route still left 38 violations, 34 of them on a column of more
+than 20 gather multiplexers (AO32x1) that legalization stacked at x = 151.2 um
+in the gather channel, on the line of bucket slot 5's pin edge, and four at
+(132.1, 42.2) um. The router's further call, padding those multiplexers and
+spreading the cells at the violations each left about as many; padding every
+AO32 cell took the placement far from timing and overflowed global routing.
+The grade's partition has therefore no routed layout yet, and its ECO, final
+stage and every later step have not run at the 55% share. What the next
+attempt needs is more room in the gather channel at the banks' pin edges,
+where the multiplexers of each slot gather, rather than a change to the
+router's effort.
+
+Not run yet on the grade: a routed partition at the 55% share, the top beyond
+placement with a timed netlist, the whole sign-off runs, ``make clock-top``,
+flat timing and the views.
