@@ -96,11 +96,22 @@ PARTITION_PLACE_MAX_DENSITY_g125 := 0.70
 PARTITION_PLACE_MAX_DENSITY := $(PARTITION_PLACE_MAX_DENSITY_$(GRADE))
 $(PARTITION_DIR)/3_place.odb: private export PLACE_MAX_DENSITY = $(PARTITION_PLACE_MAX_DENSITY)
 
+# How strongly slack weights nets in timing-driven placement, for each speed
+# grade (none: the placer's default of 5). With the density bound alone the
+# grade's placement still drew the line queue's registers and the gather
+# multiplexers into the gather channel, toward the late bank read paths, and
+# the router left 38 violations beside the banks' pin edges there. At a
+# weight of 2 the same netlist routed clean.
+PARTITION_PLACE_TD_WEIGHT_ :=
+PARTITION_PLACE_TD_WEIGHT_g125 := 2
+PARTITION_PLACE_TD_WEIGHT := $(PARTITION_PLACE_TD_WEIGHT_$(GRADE))
+$(PARTITION_DIR)/3_place.odb: private export PLACE_TD_WEIGHT = $(PARTITION_PLACE_TD_WEIGHT)
+
 $(PARTITION_DIR)/3_place.odb: $(PARTITION_DIR)/place.key
 	$(call run_layout,flow/partition/place.tcl,$(PARTITION_DIR)/3_place.log)
 
 $(PARTITION_DIR)/place.key: FORCE | $(PARTITION_DIR)/2_floorplan.odb
-	$(call content_key,$(PARTITION_LAYOUT_COMMON) $(PARTITION_PLACE_TCL) $(PARTITION_DIR)/2_floorplan.odb,$(PARTITION_PLACE_MAX_DENSITY))
+	$(call content_key,$(PARTITION_LAYOUT_COMMON) $(PARTITION_PLACE_TCL) $(PARTITION_DIR)/2_floorplan.odb,$(PARTITION_PLACE_MAX_DENSITY) $(PARTITION_PLACE_TD_WEIGHT))
 
 cts-partition: $(PARTITION_DIR)/4_cts.odb
 

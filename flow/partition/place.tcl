@@ -24,8 +24,14 @@ global_placement -routability_driven -density $density {*}$density_options
 source $flow_dir/scan_stitch.tcl
 
 # timing-driven placement
+# PLACE_TD_WEIGHT, where the speed grade gives one, sets how strongly slack
+# weights the nets.
+set weight_options {}
+if {[info exists ::env(PLACE_TD_WEIGHT)] && $::env(PLACE_TD_WEIGHT) ne ""} {
+  set weight_options [list -timing_driven_net_weight_max $::env(PLACE_TD_WEIGHT)]
+}
 global_placement -timing_driven -routability_driven -incremental -density $density {*}$density_options \
-  -routability_target_rc_metric 0.85
+  -routability_target_rc_metric 0.85 {*}$weight_options
 
 # repair
 estimate_parasitics -placement
