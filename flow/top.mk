@@ -99,7 +99,11 @@ TOP_FLOORPLAN_SETTINGS := TOP_WEST_STRIP=62 TOP_EAST_STRIP=30 TOP_STRIP_UTILIZAT
   TOP_EDGE_MARGIN=5 TOP_MACRO_HALO=2 TOP_NORTH_PIN_SPAN=60 TOP_LINE_PIN_SPAN=100
 
 # Placement settings
-TOP_PLACE_SETTINGS := TOP_PLACE_DENSITY=0.62
+# The threshold voltage of the partition crossings' repeaters, for each speed
+# grade: LVT in release 1.0, SLVT at 1.25 GHz.
+TOP_CROSSING_VT_ := L
+TOP_CROSSING_VT_g125 := SL
+TOP_PLACE_SETTINGS := TOP_PLACE_DENSITY=0.62 TOP_CROSSING_VT=$(TOP_CROSSING_VT_$(GRADE))
 
 # Routing settings
 # Global routing keeps a quarter of the tracks of M2 to M5 in reserve for the

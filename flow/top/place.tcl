@@ -109,6 +109,15 @@ proc hold_at_strip {inst x y} {
 }
 set crossing_nets {}
 set far_buffers 0
+# The crossings' repeaters keep their cells through repair (they are
+# dont_touch), so their threshold voltage is a setting of the speed grade:
+# LVT in release 1.0, SLVT at 1.25 GHz, where the partitions' line outputs
+# into the skid entries' clock gates missed by 11 ps after the ECO with LVT
+# repeaters.
+set crossing_vt $::env(TOP_CROSSING_VT)
+if {$crossing_vt ni {L SL}} {
+  error "place: TOP_CROSSING_VT is '$crossing_vt', not L or SL"
+}
 foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
   set partition [$block findInst $name]
   foreach iterm [$partition getITerms] {
@@ -136,7 +145,7 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
     if {!$far} continue
     set pin [get_pins $name/[[$iterm getMTerm] getName]]
     if {[$iterm isOutputSignal]} {
-      set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$net getName]] \
+      set buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$crossing_vt -net [get_nets [$net getName]] \
         -location [list $channel_x $y] -buffer_name crossing -net_name crossing_net]
       set long_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
       hold_on_free_site [$block findInst [get_full_name $buffer]] $channel_x $y $channel_low $channel_high
@@ -153,13 +162,13 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
         set load_x [expr {$load_x + $inst_x / double($dbu) / [llength $loads]}]
       }
       set far_x [expr {$load_x > $channel_x ? $east_strip_edge : $west_strip_edge}]
-      set far [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+      set far [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$crossing_vt -load_pins $loads \
         -location [list $far_x $y] -buffer_name crossing_far -net_name crossing_far_net]
       set_dont_touch [get_cells [get_full_name $far]]
       hold_at_strip [$block findInst [get_full_name $far]] $far_x $y
       incr far_buffers
     } else {
-      set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin \
+      set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$crossing_vt -load_pins $pin \
         -location [list $channel_x $y] -buffer_name crossing -net_name crossing_net]
       set long_net [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
       hold_on_free_site [$block findInst [get_full_name $buffer]] $channel_x $y $channel_low $channel_high
