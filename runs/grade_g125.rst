@@ -227,6 +227,18 @@ layout and figures as at eight.
      - 
      - 
      - 31
+   * - the bound, the gather channel's M2 to M4 capacity cut by 20% for
+       placement and global route (scratch scripts)
+     - +50.1 ps, 3.1% SLVT
+     - +14.8 / +8.0 ps
+     - -23.9 / +8.1 ps, 672 gcell edges over
+     - 0 (+21.3 ps at SS, +6.3 ps hold at FF extracted)
+   * - the bound, and timing-driven placement weighting nets up to 2 instead
+       of 5 (07beea4, kept)
+     - +58.1 ps, 3.1% SLVT
+     - +28.8 / +7.9 ps
+     - -33.3 / +8.1 ps, no crowded routes
+     - 0 (+17.1 ps at SS, +7.4 ps hold at FF extracted)
 
 The first run's router named a passage beside the banks at (128.8, 98.0) um
 as the cause: the mouth of the 12 um channel between bucket slots 3 and 4,
@@ -248,15 +260,80 @@ alone) removed the global router's warning and turned the global route's
 Its detailed route still left 38 violations, 34 of them on a column of more
 than 20 gather multiplexers (AO32x1) that legalization stacked at x = 151.2 um
 in the gather channel, on the line of bucket slot 5's pin edge, and four at
-(132.1, 42.2) um. The router's further call, padding those multiplexers and
-spreading the cells at the violations each left about as many; padding every
-AO32 cell took the placement far from timing and overflowed global routing.
-The grade's partition has therefore no routed layout yet, and its ECO, final
-stage and every later step have not run at the 55% share. What the next
-attempt needs is more room in the gather channel at the banks' pin edges,
-where the multiplexers of each slot gather, rather than a change to the
-router's effort.
+(132.1, 42.2) um. The router's further call (also with ``-spread_off_track`` or
+a time limit for more starts), padding those multiplexers and spreading the
+cells at the violations each left about as many; padding every AO32 cell took
+the placement far from timing and overflowed global routing.
 
-Not run yet on the grade: a routed partition at the 55% share, the top beyond
-placement with a timed netlist, the whole sign-off runs, ``make clock-top``,
-flat timing and the views.
+Release 1.0's layout has the same columns (22 AO32 cells at x = 151.2 um, 22
+at 122.0 um and 21 at 163.4 um) and routes clean, so the column is not the
+cause. What differs is the load of the gather channel east of x = 100 um: cell
+area there is 22 to 37% of the channel in the grade against 10 to 29% in
+release 1.0, and the line queue's registers take 167 um2 of it against 92 um2
+(AO221 multiplexers 59 against 18 um2). The timing-driven placement, which
+weights nets by slack up to five times by default, drew the queue's registers
+toward the bank read paths, the class that misses most at 800 ps. Two changes
+of placement each routed clean: taking 20% of the gather channel's M2 to M4
+capacity off global routing, which the placer's routability mode reads, and
+weighting nets by slack up to two times. The second is kept
+(``PARTITION_PLACE_TD_WEIGHT``, for the grade alone): its global route reads no
+crowded routes and it ends nearer timing after the tree (+28.8 against
++14.8 ps). Release 1.0's placement with the changed script, at the release
+settings, gave the same DEF as its CI build, byte for byte.
+
+The kept run's ECO repaired two slews and hold to 8 ps at FF with 1,248
+cells, and its incremental route closed with no violation in 76 s. The final
+partition reads +21.4 ps at SS and +10.5 ps hold at FF (stage figures of
+``make GRADE=g125`` at 8a64eed).
+
+The grade's top
+===============
+
+The first top layout on the routed partition's views (LVT crossing repeaters,
+as in release 1.0) read -4.4 ps placed, -63.0 ps after the tree, and -10.9 ps
+at SS after the ECO, on two paths alike: a partition's line valid output
+(``out_valid``, 575 ps from the partition's clock pin) over the crossing's
+74.5 ps of wire, 224 ps of slew at the far repeater, to a skid entry's clock
+gate, whose check takes the gate's early clock. The crossings' repeaters are
+``dont_touch``, so repair cannot swap them. With SLVT repeaters for the grade
+(``TOP_CROSSING_VT``, 8a64eed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage (SS setup, FF hold)
+     - LVT repeaters
+     - SLVT repeaters (8a64eed)
+   * - placement
+     - -4.4 ps
+     - +3.9 ps
+   * - clock tree
+     - -63.0 / +7.4 ps
+     - -38.2 / +10.0 ps (listed in ``signoff/pending``)
+   * - global route
+     - -329.9 / +7.4 ps
+     - +9.8 / +10.0 ps
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - ECO, before (extracted)
+     - -215.0 / +7.6 ps
+     - +23.6 / +8.8 ps
+   * - final
+     - -10.9 / +12.1 ps
+     - +23.3 / +12.4 ps
+
+The LVT run's global-route repair buffered the longer wires for their edges
+over the partitions and took the merge's valid path to -331 ps, which the ECO
+could only bring back to -10.9 ps.
+
+``make GRADE=g125 ci-grade-checks`` on these layouts passed: the floorplan and
+early sign-off checks of both levels, both equivalence proofs of the final
+netlists, the scan-shift and reset netlist simulations of both levels, the
+stage checks (with the two stage rows of ``signoff/pending``) and the counts
+(SLVT 3.1% placed, 2.6% after the tree, 2.7% routed and 2.6% final in the
+partition; 11.1, 17.4, 20.1 and 19.6% at the top; 6.2% in all, final).
+
+The whole sign-off runs, ``make clock-top``, flat timing and the views'
+checks of these layouts are recorded below once run.
