@@ -211,11 +211,15 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/top/image.tcl
 
 # The README's pictures of both routed levels, about 800 and 640 pixels wide
 .PHONY: doc-images
+# Pictures of the final layouts for the documents, a grade's in a folder of
+# its own
+DOC_IMAGES := doc/images$(if $(GRADE),/$(GRADE))
 doc-images: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
+	@mkdir -p $(DOC_IMAGES)
 	PLATFORM_DIR=$(PLATFORM) PARTITION_VIEWS=$(PARTITION_VIEWS) LAYOUT_DEF=$(TOP_DIR)/6_final.def \
-	  IMAGE=doc/images/gbs_top.png IMAGE_WIRES=1 IMAGE_RESOLUTION=0.65 QT_QPA_PLATFORM=offscreen \
+	  IMAGE=$(DOC_IMAGES)/gbs_top.png IMAGE_WIRES=1 IMAGE_RESOLUTION=0.65 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/top/image.tcl > $(TOP_DIR)/doc_image.log 2>&1
-	PLATFORM_DIR=$(PLATFORM) LAYOUT_DEF=$(PARTITION_DIR)/6_final.def IMAGE=doc/images/gbs_partition.png \
+	PLATFORM_DIR=$(PLATFORM) LAYOUT_DEF=$(PARTITION_DIR)/6_final.def IMAGE=$(DOC_IMAGES)/gbs_partition.png \
 	  IMAGE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/image.tcl \
 	  > $(PARTITION_DIR)/doc_image.log 2>&1
 
