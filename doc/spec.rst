@@ -1053,7 +1053,7 @@ and 10 ps at the top.
 Changes
 -------
 
-The grade needs no floorplan, tree or RTL change as planned. The partition
+The plan needed no floorplan, tree or RTL change. The partition
 routed at 869 ps with 42 ps of setup slack at SS and the top with 56 ps, so both
 start about 27 and 13 ps short of 800 ps, which is within reach of Vt swaps and
 sizing. An RTL change would need a timing report that sizing, Vt, placement and
@@ -1064,13 +1064,19 @@ of release 1.0. Should sizing and Vt not close it, a register on the grant
 would add a cycle of merge latency, which the pass-2 budget can take (1,586 of
 1,600 cycles), but it changes the line port's timing and needs a review.
 
-The grade's partition bounds the density to which global placement's
-routability mode may raise its target at 0.70 (release 1.0 keeps the placer's
-own bound). Without it, the grade's timing-driven placement packed cells to
-0.83 and the mouths of the bucket-bank channels could not be routed; with it,
-some router violations remain on the gather multiplexers beside a bank's pin
-edge, so the grade's partition needs more room there before it routes
-(``runs/grade_g125.rst``).
+The grade's layouts take three settings of their own, each from a run
+that failed without it (``runs/grade_g125.rst``); release 1.0 keeps its
+settings. The partition's global placement may raise its target density to
+0.70 at most (``PARTITION_PLACE_MAX_DENSITY``): without the bound it packed
+cells to 0.83 and the mouths of the bucket-bank channels could not be routed.
+Its timing-driven placement weights nets by slack up to twice, not five times
+(``PARTITION_PLACE_TD_WEIGHT``): at the default weight it drew the line
+queue's registers into the gather channel toward the late bank read paths,
+and the router left violations beside the banks' pin edges. The top's
+crossing repeaters, which repair may not change, are SLVT
+(``TOP_CROSSING_VT``): with LVT the partitions' line outputs into the skid
+entries' clock gates missed by 11 ps. No floorplan, tree or RTL change was
+needed.
 
 Release
 =======

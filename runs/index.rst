@@ -247,3 +247,12 @@ record says what was read and decided.
      - 0
      - 0
      - -
+   * - whole_runs_memory
+     - both, 54bd3f0 (435f4f0 layouts)
+     - whole sign-off, top at -j 4
+     - +47.3 / +63.7
+     - -
+     - -
+     - -
+     - 0
+     - -
