@@ -18,6 +18,25 @@ gbs_partition,setup_slack_ns,0.047285
 gbs_partition,synth_cells,46071
 gbs_partition,timed_endpoints,50916
 gbs_partition,wire_length_um,520206
+gbs_partition_g125,bench_pass1_end_ns,21441.2
+gbs_partition_g125,bench_pass1_end_to_end_rows_per_cycle,3.724
+gbs_partition_g125,bench_pass1_rows_per_cycle,4
+gbs_partition_g125,bench_pass1_start_ns,14402.8
+gbs_partition_g125,bench_pass2_address_order_rows_per_cycle,0.529
+gbs_partition_g125,bench_pass2_bucket_cycles,1586
+gbs_partition_g125,bench_pass2_interleaved_rows_per_cycle,1.726
+gbs_partition_g125,cell_area_um2,8556.17
+gbs_partition_g125,core_area_um2,24239.5
+gbs_partition_g125,die_area_um2,24239.5
+gbs_partition_g125,excepted_endpoints,0
+gbs_partition_g125,exceptions,2
+gbs_partition_g125,hold_slack_ns,0.009923
+gbs_partition_g125,period_ns,0.8
+gbs_partition_g125,power_mw,56.7063
+gbs_partition_g125,setup_slack_ns,0.030469
+gbs_partition_g125,synth_cells,45916
+gbs_partition_g125,timed_endpoints,50916
+gbs_partition_g125,wire_length_um,514454
 gbs_top,bench_pass1_end_ns,23050.7
 gbs_top,bench_pass1_end_to_end_rows_per_cycle,3.724
 gbs_top,bench_pass1_rows_per_cycle,4
