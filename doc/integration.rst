@@ -396,9 +396,14 @@ budgets that follow from it differ.
      - as above
      - the same
 
-The grade's insertion delay, skew and power at SS are not yet measured, since
-its layouts are not closed (``runs/grade_g125.rst``). Its views will be
-committed in ``views/g125/``.
+The grade's views are committed in ``views/g125/``, from the layouts of
+8a64eed, which are not yet signed off (``runs/grade_g125.rst``). Measured on
+them: the partition draws 56.7 mW at SS on the workload run at 800 ps and the
+whole block 273.8 mW (whole runs at 96e141f). The grade's top balances every
+group of sinks to the same mean arrival of 560 ps at SS as release 1.0;
+``make GRADE=g125 clock-top`` on those layouts measured 505.4 to 595.4 ps of
+insertion at SS with 90.0 ps of skew over all 58,387 sinks. Insertion at TT
+and FF has not been measured for the grade yet.
 
 Hand-off
 ========

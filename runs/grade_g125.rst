@@ -335,5 +335,53 @@ stage checks (with the two stage rows of ``signoff/pending``) and the counts
 (SLVT 3.1% placed, 2.6% after the tree, 2.7% routed and 2.6% final in the
 partition; 11.1, 17.4, 20.1 and 19.6% at the top; 6.2% in all, final).
 
-The whole sign-off runs, ``make clock-top``, flat timing and the views'
-checks of these layouts are recorded below once run.
+Whole runs
+==========
+
+``make GRADE=g125 THREADS=8 signoff SIGNOFF_RECORD=1`` at 96e141f (the
+layouts of 8a64eed, views committed in ``views/g125``), started at 00:25 on
+the machine where release 1.0's whole runs had just ended, with no other
+whole run beside it.
+
+``gbs_partition_g125``: ``SIGNOFF FAIL`` in 20 minutes at 25.8 GB peak, 28
+checks passed and ``clocks`` failed on one item, port skew at SS of 41.0 ps
+against 40 ps (two queue registers on a two-sink LVT leaf buffer, 2 of 616
+port registers; TT 35.9 ps, FF 32.6 ps). Setup +30.5 ps at SS (an engine's
+high total), output setup +78.1 ps, hold +9.9 ps, static IR drop 0.483% on
+VDD and 0.460% on VSS, 56.71 mW at SS on the workload run at 800 ps, mutants
+28 of 30 and 20 of 20, bench, coverage, gate-level simulation, DRC on 52
+sampled windows and LVS passing. ``--record`` wrote its figures to
+``runs/signoff.csv``.
+
+``gbs_top_g125``: ``SIGNOFF FAIL`` in 76 minutes at 42.2 GB peak (four checks
+at a time), 27 checks passed; ``slack``, ``ir`` and ``levels`` (the
+partition's verdict) failed. Mutants 27 of 30 and 20 of 20, every proof step
+finished; DRC on sampled windows, LVS, clocks, electrical, gate-level
+simulation and bench passed; 273.8 mW at SS on the workload run. The own
+scripts of ``make signoff`` then passed except ``views-check``: clock
+insertion at SS 505.4 to 595.4 ps, skew 90.0 ps over 58,387 sinks; flat timing
+at SS, TT and FF (setup +21.4 ps at SS, hold +10.5 ps at FF); counts; the scan
+and reset netlist simulations; ``ir-partition-load`` (1.68% on VDD, 1.28% on
+VSS) and its bad input; the reset sweep. ``views-check`` failed: the top's
+view reads +23.3 ps of setup against sign-off's -15.0 ps, and 9.4 ps of hold
+against the final stage's 12.4 ps.
+
+.. code-block:: text
+
+   FAIL  slack        47 of 48 items passed, 572 s
+         fail setup/func/SS: -0.015042 ns (at least 0), u_partition_2/out_valid to g_lane[2].u_line_skid.g_entry[1].u_entry_gate.u_icg/ENA; 3 of 26391 endpoints miss, by 0.04427 ns in all
+   PASS  clocks       16 of 16 items passed, 1290 s
+   FAIL  ir           0 of 2 items passed, 1955 s
+         fail drop/VDD: 3.6417 % (at most 2), 22.9 mV at u_partition_2 (206.987, 50.696)
+         fail drop/VSS: 3.5078 % (at most 2), 22.1 mV at u_partition_0 (206.303, 223.272)
+
+The top's setup miss is on the path that the flow's final stage reads at
++32.8 ps: the far crossing repeater with the crossing's wire takes 137.7 ps
+in sign-off against 87.3 ps in the flow's extraction. In release 1.0 the same
+class read better in sign-off than in the flow (+63.7 against +55.8 ps), so
+the grade's SLVT repeater at the end of a long wire is the first suspect. The
+IR miss is release 1.0's tool fault, now listed as ``gbs_top_g125:ir``: the run's voltage file holds one
+terminal node per rail for each partition (u_partition_2's VDD node at
+(206.987, 50.696) um), the worst partition node reads 3.64% on VDD and 3.51%
+on VSS, and every other node is within 2% (worst 1.565% on VDD at a clock
+pad buffer, 1.070% on VSS).

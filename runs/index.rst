@@ -256,3 +256,30 @@ record says what was read and decided.
      - -
      - 0
      - -
+   * - grade_g125, routing at the 55% share
+     - partition g125, 07beea4
+     - final
+     - +21.4
+     - 0.0
+     - +10.5
+     - 0
+     - 0
+     - -
+   * - grade_g125, top with SLVT crossings
+     - top g125, 8a64eed
+     - final
+     - +23.3
+     - 0.0
+     - +12.4
+     - 0
+     - 0
+     - -
+   * - grade_g125, whole runs
+     - both g125, 96e141f
+     - whole sign-off, top at -j 4
+     - +30.5 / -15.0
+     - -44.3 (top)
+     - +9.9
+     - -
+     - 0
+     - -
