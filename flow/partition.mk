@@ -140,12 +140,23 @@ $(PARTITION_DIR)/route.key: FORCE | $(PARTITION_DIR)/4_cts.odb
 # than it found.
 eco-partition: $(PARTITION_DIR)/5_eco.odb
 
+# The bound, for each speed grade, beyond the mean clock arrival up to which
+# the ECO leaves a port register's clock late (none: no bound). Sign-off
+# holds port registers within 5% of the period of the mean (40 ps at 800
+# ps), and read the grade's latest 41.0 ps where the ECO's own timing read
+# 38.2 ps; the bound of 30 ps leaves 10 ps for that difference. Release
+# 1.0's partition passes the same check at its 43.5 ps and keeps no bound.
+PARTITION_PORT_CLOCK_BOUND_ :=
+PARTITION_PORT_CLOCK_BOUND_g125 := 30
+PARTITION_PORT_CLOCK_BOUND := $(PARTITION_PORT_CLOCK_BOUND_$(GRADE))
+$(PARTITION_DIR)/5_eco.odb: private export PORT_CLOCK_BOUND = $(PARTITION_PORT_CLOCK_BOUND)
+
 $(PARTITION_DIR)/5_eco.odb: $(PARTITION_DIR)/eco.key
 	$(call run_layout,flow/partition/eco.tcl,$(PARTITION_DIR)/5_eco.log)
 	@grep -E '^eco:' $(PARTITION_DIR)/5_eco.log
 
 $(PARTITION_DIR)/eco.key: FORCE | $(PARTITION_DIR)/5_route.odb
-	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/common/eco.tcl flow/partition/eco.tcl $(PARTITION_DIR)/5_route.odb)
+	$(call content_key,$(PARTITION_LAYOUT_COMMON) flow/common/eco.tcl flow/partition/eco.tcl flow/partition/port_clocks.tcl $(PARTITION_DIR)/5_route.odb,$(PARTITION_PORT_CLOCK_BOUND))
 
 # Filler, final database, DEF and netlist, extracted timing, and the GDS.
 # The memory macros ship an abstract only, so they stay empty cells in the

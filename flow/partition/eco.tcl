@@ -20,6 +20,11 @@ proc extracted_timing {spef} {
 }
 
 source $flow_dir/../common/eco.tcl
+source $flow_dir/port_clocks.tcl
+
+# Port registers whose clock arrives late are brought toward the tree's mean
+# by SLVT clock buffers, where the speed grade sets a bound (port_clocks.tcl).
+set port_clock_bound [expr {[info exists ::env(PORT_CLOCK_BOUND)] ? $::env(PORT_CLOCK_BOUND) : ""}]
 
 # figures before
 # The routed wires are extracted as in the final stage. Extraction leaves the
@@ -49,9 +54,14 @@ foreach corner [sta::scenes] {
 }
 
 if {!$faults} {
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+  if {$port_clock_bound ne "" && [llength [balance_port_clocks $port_clock_bound]]} {
+    write_db $::env(RESULTS_DIR)/5_eco.odb
+    puts "eco: nothing to repair, clock buffers swapped on the routed wires"
+  } else {
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_eco.odb
+    puts "eco: nothing to repair, 5_route.odb copied through to 5_eco.odb"
+  }
   write_def $::env(RESULTS_DIR)/5_eco.def
-  puts "eco: nothing to repair, 5_route.odb copied through to 5_eco.odb"
   puts "eco: [expr {[clock seconds] - $start}] s after reading the database"
   exit
 }
@@ -71,6 +81,16 @@ repair_timing -hold -hold_margin $hold_margin
 # limits are repaired again after it, with 15% in hand for the difference
 # between the global route's estimate and extraction.
 repair_design -slew_margin 15
+
+# The port registers' clocks are balanced after repair, which leaves the
+# clock nets and their extracted wires alone, so that repair runs as it would
+# without the bound. A swapped buffer's SLVT twin has the same outline and
+# pins, so it counts as unchanged and its nets keep their wires.
+if {$port_clock_bound ne ""} {
+  foreach name [balance_port_clocks $port_clock_bound] {
+    dict set cells_before $name [cell_state [$block findInst $name]]
+  }
+}
 
 eco_legalize $block $cells_before
 
