@@ -283,3 +283,12 @@ record says what was read and decided.
      - -
      - 0
      - -
+   * - top_ir_again
+     - top both grades, 54bd3f0 and 96e141f layouts
+     - sign-off ``ir`` alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
