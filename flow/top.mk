@@ -103,7 +103,16 @@ TOP_FLOORPLAN_SETTINGS := TOP_WEST_STRIP=62 TOP_EAST_STRIP=30 TOP_STRIP_UTILIZAT
 # grade: LVT in release 1.0, SLVT at 1.25 GHz.
 TOP_CROSSING_VT_ := L
 TOP_CROSSING_VT_g125 := SL
-TOP_PLACE_SETTINGS := TOP_PLACE_DENSITY=0.62 TOP_CROSSING_VT=$(TOP_CROSSING_VT_$(GRADE))
+# The partition ports whose crossings end on a BUFx16f far repeater, comma-
+# separated, for each speed grade (none in release 1.0: all end on BUFx6f).
+TOP_CROSSING_STRONG_ :=
+TOP_CROSSING_STRONG_g125 := out_valid
+# How far ahead of the ideal clock placement clocks the clock gates, for
+# each speed grade, as base and per register in ps (none in release 1.0).
+TOP_GATE_EARLY_ :=
+TOP_GATE_EARLY_g125 := 80,0.26
+TOP_PLACE_SETTINGS := TOP_PLACE_DENSITY=0.62 TOP_CROSSING_VT=$(TOP_CROSSING_VT_$(GRADE)) \
+  TOP_CROSSING_STRONG=$(TOP_CROSSING_STRONG_$(GRADE)) TOP_GATE_EARLY=$(TOP_GATE_EARLY_$(GRADE))
 
 # Routing settings
 # Global routing keeps a quarter of the tracks of M2 to M5 in reserve for the

@@ -118,6 +118,12 @@ set crossing_vt $::env(TOP_CROSSING_VT)
 if {$crossing_vt ni {L SL}} {
   error "place: TOP_CROSSING_VT is '$crossing_vt', not L or SL"
 }
+# The far repeaters of the partition ports named in TOP_CROSSING_STRONG (a
+# comma-separated list of port names, for each speed grade) are BUFx16f, so
+# that a crossing with many loads in the far strip drives them with no
+# buffer after it.
+set strong_ports [split $::env(TOP_CROSSING_STRONG) ,]
+set strong_crossings 0
 foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
   set partition [$block findInst $name]
   foreach iterm [$partition getITerms] {
@@ -162,7 +168,12 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
         set load_x [expr {$load_x + $inst_x / double($dbu) / [llength $loads]}]
       }
       set far_x [expr {$load_x > $channel_x ? $east_strip_edge : $west_strip_edge}]
-      set far [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$crossing_vt -load_pins $loads \
+      set far_cell BUFx6f_ASAP7_75t_$crossing_vt
+      if {[regsub {\[\d+\]$} [[$iterm getMTerm] getName] {}] in $strong_ports} {
+        set far_cell BUFx16f_ASAP7_75t_$crossing_vt
+        incr strong_crossings
+      }
+      set far [insert_buffer -buffer_cell $far_cell -load_pins $loads \
         -location [list $far_x $y] -buffer_name crossing_far -net_name crossing_far_net]
       set_dont_touch [get_cells [get_full_name $far]]
       hold_at_strip [$block findInst [get_full_name $far]] $far_x $y
@@ -186,6 +197,35 @@ foreach inst [$block getInsts] {
 }
 puts "placement: [llength $crossing_nets] partition crossings, each with a repeater in the vertical channel"
 puts "placement: $far_buffers crossings with a second repeater at the far strip"
+if {[llength $strong_ports]} {
+  puts "placement: $strong_crossings crossings of [join $strong_ports {, }] with a BUFx16f far repeater"
+}
+
+# The clock gates' early clock
+# A clock gate's check takes its own clock, which reaches the gate ahead of
+# its registers by the depth of the tree below it: 75 to 245 ps on the
+# 1.25 GHz grade's routed top, about 80 ps and 0.26 ps more for each register
+# that the gate drives. With ideal clocks, placement would give a gate's
+# enable the whole period, and the enables of the skid entries and the line
+# gate, with no slack once the tree was built, were placed as if they had
+# 200 ps in hand. Where the speed grade sets TOP_GATE_EARLY (base and per
+# register, in ps), each gate's clock pin takes that much latency ahead of
+# the ideal clock, so that timing-driven placement and its repair see the
+# enable's budget. The tree stage and those after it time the built tree.
+set gates_early 0
+if {$::env(TOP_GATE_EARLY) ne ""} {
+  lassign [split $::env(TOP_GATE_EARLY) ,] early_base early_per_register
+  # The registers behind a gate keep the ideal clock.
+  set_clock_latency 0 [all_registers -clock_pins]
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gated [get_nets -of_objects [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]]
+    set registers [expr {[llength [get_pins -of_objects $gated]] - 1}]
+    set early [expr {$early_base + $early_per_register * $registers}]
+    set_clock_latency [expr {-$early}] [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    incr gates_early
+  }
+  puts "placement: $gates_early clock gates clocked early by $early_base ps and $early_per_register ps a register"
+}
 
 # Placement
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) \
