@@ -55,9 +55,9 @@ designs-check:
 # flow at full size as far as it goes, early sign-off on the placed databases,
 # the project's own checks and equivalence of the last netlists, for release
 # 1.0. Each speed grade shares the RTL, so its function checks stop at the
-# bench, which runs at the grade's period. A grade's flow and checks
-# (ci-grade-layout) join CI once its layouts close; until then they are run by
-# hand.
+# bench, which runs at the grade's period; its flow runs to GDS with the same
+# checks as release 1.0's, but the bad inputs and the reset sweep, which do not
+# depend on the grade (ci-grade-layout).
 SIGNOFF       ?= signoff
 SIGNOFF_JOBS  ?= $(THREADS)
 CI_FUNCTION   ?= lock,design,bench,coverage,mutants
@@ -71,7 +71,7 @@ ci: platform
 	$(MAKE) ci-function
 	$(MAKE) ci-flow
 	$(MAKE) ci-checks
-	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) &&) true
+	$(foreach grade,$(GRADES),$(MAKE) ci-grade GRADE=$(grade) && $(MAKE) ci-grade-layout GRADE=$(grade) &&) true
 	@echo "CI PASS"
 
 ci-grade:
