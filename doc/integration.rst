@@ -292,9 +292,11 @@ partition and the top grid are in series, so it is shared as 1% inside a
 partition and 2% at the top. The drop on the chip's side of the feed points
 belongs to the chip's own budget. The partition read 0.399% on VDD and 0.384%
 on VSS in a trial layout of the gated RTL (``runs/memory_clock_gating.rst``).
-The top's figure with the partitions loaded is open, because the drop analysis
-loads each partition's current on one line of nodes (``signoff/pending``,
-row ``gbs_top:ir``).
+Sign-off's analysis of the top gives each hardened partition no current and
+reads 1.024% on VDD and 0.823% on VSS for the top's own cells and macros
+(``runs/top_ir_again.rst``). With each partition's current drawn at its strap
+pins as the partition's own analysis draws it, the top's grid reads 1.67% on
+VDD and 1.26% on VSS (``make ir-partition-load``, ``runs/top_power_grid.rst``).
 
 The drop limit assumes 2.5 mW for each active ``fakeram_256x64`` and 1.5 mW for
 each ``fakeregfile_64x64``, which is 197 mW for the 26 and 88 of the block.
@@ -397,13 +399,13 @@ budgets that follow from it differ.
      - the same
 
 The grade's views are committed in ``views/g125/``, from the layouts of
-8a64eed, which are not yet signed off (``runs/grade_g125.rst``). Measured on
-them: the partition draws 56.7 mW at SS on the workload run at 800 ps and the
-whole block 273.8 mW (whole runs at 96e141f). The grade's top balances every
-group of sinks to the same mean arrival of 560 ps at SS as release 1.0;
-``make GRADE=g125 clock-top`` on those layouts measured 505.4 to 595.4 ps of
-insertion at SS with 90.0 ps of skew over all 58,387 sinks. Insertion at TT
-and FF has not been measured for the grade yet.
+84660d5 (``runs/grade_g125.rst``). On the layouts of 8a64eed the partition
+drew 56.7 mW at SS on the workload run at 800 ps and the whole block 273.8 mW
+(whole runs at 96e141f). The grade's top balances every group of sinks to the
+same mean arrival of 560 ps at SS as release 1.0. On the layouts of 84660d5,
+core clock insertion over all 58,387 sinks is 499.4 to 593.3 ps at SS (93.8 ps
+of skew, ``make GRADE=g125 clock-top``), 365.9 to 437.5 ps at TT (71.6 ps) and
+289.9 to 349.4 ps at FF (59.5 ps) (``make GRADE=g125 clock-top-corners``).
 
 Hand-off
 ========

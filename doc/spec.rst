@@ -1064,7 +1064,7 @@ of release 1.0. Should sizing and Vt not close it, a register on the grant
 would add a cycle of merge latency, which the pass-2 budget can take (1,586 of
 1,600 cycles), but it changes the line port's timing and needs a review.
 
-The grade's layouts take three settings of their own, each from a run
+The grade's layouts take six settings of their own, each from a run
 that failed without it (``runs/grade_g125.rst``); release 1.0 keeps its
 settings. The partition's global placement may raise its target density to
 0.70 at most (``PARTITION_PLACE_MAX_DENSITY``): without the bound it packed
@@ -1075,7 +1075,17 @@ queue's registers into the gather channel toward the late bank read paths,
 and the router left violations beside the banks' pin edges. The top's
 crossing repeaters, which repair may not change, are SLVT
 (``TOP_CROSSING_VT``): with LVT the partitions' line outputs into the skid
-entries' clock gates missed by 11 ps. No floorplan, tree or RTL change was
+entries' clock gates missed by 11 ps. The west partitions' valid crossings,
+which fan out to the four skid entries' clock gates, end on a BUFx16f far
+repeater in place of a BUFx6f (``TOP_CROSSING_STRONG``). Top placement clocks
+each clock gate early by an estimate of the tree below it, 80 ps and 0.26 ps
+for each gated register (``TOP_GATE_EARLY``): with ideal clocks it gave the
+gates' enables the whole period, and the enables missed once the gates'
+clocks came 75 to 245 ps ahead of their registers. The partition ECO swaps
+the LVT clock buffers above port registers whose clock comes more than 30 ps
+after the mean arrival to their SLVT twins (``PARTITION_PORT_CLOCK_BOUND``):
+sign-off holds port registers within 40 ps of the mean at 800 ps, and one
+leaf of the line queue read 41.0 ps. No floorplan, tree or RTL change was
 needed.
 
 Release

@@ -385,3 +385,152 @@ terminal node per rail for each partition (u_partition_2's VDD node at
 (206.987, 50.696) um), the worst partition node reads 3.64% on VDD and 3.51%
 on VSS, and every other node is within 2% (worst 1.565% on VDD at a clock
 pad buffer, 1.070% on VSS).
+
+Closing the two misses
+======================
+
+Both whole runs ended on one real miss each. Each was traced to its cause
+before any change.
+
+The partition's port skew
+-------------------------
+
+Sign-off holds every port register within 5% of the period of the mean
+clock arrival over all sinks. The partition's port registers were found as
+the timer finds them (the registers that paths from the data inputs end on,
+and those that paths to the outputs start from): 616, the count that
+sign-off gives. On the routed layout their clocks ran from -11.7 to +38.2 ps
+of the mean of 11,537 sinks in the router's timing, where sign-off read
++41.0 ps. Thirty of them, all ``u_queue.entry_line[0][*]``, were more than
+30 ps late, behind five leaf buffers and one buffer nine levels down, each
+about 35 to 40 ps per stage and up to 44 um from its parent.
+
+The partition ECO now swaps, after repair, the LVT clock buffers on the paths
+of port registers later than a bound (``PORT_CLOCK_BOUND``, 30 ps in the
+grade, none in release 1.0) to their SLVT twins, leaf first, until none is
+late (``flow/partition/port_clocks.tcl``). A twin has the same outline and
+pins, so no cell moves and no wire is taken out.
+
+A first version swapped ahead of repair. Repair then added 1,260 cells in
+place of 1,248, the ECO's route left one violation, the fallback that
+routes every data net again ran, and extraction then found two faults in the
+layout, so the stage failed. The
+kept version swaps after repair and counts the swapped buffers as unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - partition, ``make GRADE=g125`` at 13b0a50
+     - before
+     - after
+   * - latest port register, ECO's timing at SS
+     - +38.2 ps
+     - +28.4 ps
+   * - clock buffers swapped
+     - -
+     - 6 (5 leaves, 1 at level 9)
+   * - ECO route
+     - 0 violations
+     - 0 violations
+   * - final, SS setup / FF hold
+     - +21.4 / +10.5 ps
+     - +21.4 / +10.4 ps
+
+Release 1.0's partition ECO with the changed scripts wrote the same
+``5_eco.def`` byte for byte.
+
+The top's clock-gate enables
+----------------------------
+
+Sign-off's run read the crossing of ``u_partition_2/out_valid`` 50 ps slower
+than the flow. Its parasitics (``parasitics/SS.spef`` of the run) give the
+crossing's straight M6 wire, 198 um over ``u_partition_3``, one resistor of
+2,352 ohm, with 42 fF of its coupling on the far node; the flow's extraction
+of the same layout, with the same rules and with sign-off's cut
+resistances, splits it into 52 resistors and spreads the coupling along them
+(2,511 ohm and 46.8 fF in all). Reading sign-off's SPEF into the flow's timer
+on the same database gave -15.15 ps on the same path, so the timer agrees and
+the difference is the extraction. In release 1.0 this class had margin.
+
+From then on each top layout was also extracted from its DEF by the
+extractor that sign-off runs, with sign-off's cut resistances and rules, and
+that SPEF timed in the flow's timer at SS (a probe in a scratch folder, not a
+committed check). Figures below are SS setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - top layout (``make GRADE=g125``)
+     - final, flow
+     - sign-off's extraction
+     - kept
+   * - before (8a64eed layouts, 96e141f whole run)
+     - +23.3 ps
+     - -15.2 ps (run: -15.0)
+     - -
+   * - valid crossings at twice the width and spacing
+     - -2.7 ps
+     - not read
+     - no: the router ran the wide wire in short jogs on M7 (4.8 kohm)
+   * - BUFx16f far repeater on the valid crossings
+     - -2.6 ps
+     - -7.0 ps
+     - yes (skid gates +8.8 and +9.2 ps)
+   * - and the ECO's repair at a lower area price
+     - -2.2 ps
+     - not read
+     - no: repair stopped at -2.1 ps on the same path
+   * - and the clock gates early at placement (84660d5)
+     - +26.2 ps
+     - +9.2 ps
+     - yes
+
+With the far repeater the skid gates closed in sign-off's extraction, and the
+worst path became the merge's line gate enable (``line_ready`` to
+``u_merge.u_line_gate.u_icg/ENA``), which had read +26 ps in the previous
+layout: its 110 um wire now went through four repair buffers and three gates
+(143 ps) where the earlier layout had two and two (84 ps). Both classes end
+on a clock gate, whose check takes the gate's own clock. Once the tree is
+built, that clock comes 75 to 245 ps ahead of the gate's registers (80 ps and
+about 0.26 ps for each gated register, read on the routed top), but with
+ideal clocks placement gave those enables the whole period. Placement now
+gives each gate's clock pin that early latency where the grade sets
+``TOP_GATE_EARLY`` (the registers keep the ideal clock), so that
+timing-driven placement and its repair see the budgets. The grade's top at
+84660d5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - stage (SS setup, FF hold)
+     - 84660d5
+   * - placement (gates early)
+     - -4.4 ps (listed in ``signoff/pending``)
+   * - clock tree
+     - -52.6 / +8.4 ps (listed in ``signoff/pending``)
+   * - global route
+     - +6.0 / +10.0 ps
+   * - detailed route
+     - 0 violations
+   * - ECO, before (extracted)
+     - +26.3 / +7.9 ps
+   * - final
+     - +26.2 / +12.2 ps
+   * - final, sign-off's extraction
+     - +9.2 ps at SS (skid data ``line_q[0]`` over ``crossing31``); line gate
+       +17.6 ps, skid gates +20.2 ps
+
+Release 1.0's top placement with the changed script is the same DEF byte for
+byte (``3_place.def`` of the CI build of 54bd3f0).
+
+On these layouts: clock insertion at SS 499.4 to 593.3 ps with 93.8 ps of
+skew over 58,387 sinks (``make GRADE=g125 clock-top``, pass), at TT 365.9 to
+437.5 ps (71.6 ps) and at FF 289.9 to 349.4 ps (59.5 ps) (``make GRADE=g125
+clock-top-corners``); SLVT 2.7% of the partition's instances, 17.1% of the
+top's and 5.7% of the chip's, final (``make GRADE=g125 counts``); 275,673
+instances in all. ``make GRADE=g125 views-check`` fails: the top's view reads
++29.0 ps of setup against the final stage's +26.2 ps, and 7.7 ps of hold at
+FF against 12.2 ps.
