@@ -536,3 +536,31 @@ first partition layout. Figures of the grade's layouts are in
      - minor
      - The plan's text is corrected.
      - ``make GRADE=g125 counts``
+   * - G11
+     - Sign-off's extraction gives a long straight crossing wire one resistance
+       with its coupling on the far node, and read the valid crossing into the
+       skid entries' clock gates 50 ps slower than the flow's extraction
+       (-15.0 ps in the grade's whole run, +32.8 ps in the flow).
+     - serious
+     - The valid crossings end on a BUFx16f far repeater, and each top layout
+       of the grade was also extracted as sign-off extracts it and timed
+       (``runs/grade_g125.rst``). The flow's own figures stay optimistic on
+       such wires; the whole run judges them.
+     - sign-off ``slack`` of the grade's top
+   * - G12
+     - With ideal clocks, top placement gave each clock gate's enable the whole
+       period, though the gate's clock comes 75 to 245 ps ahead of its
+       registers once the tree is built; the skid and line gates' enables
+       missed after routing.
+     - serious
+     - Placement clocks each gate early by an estimate of its tree
+       (``TOP_GATE_EARLY``); the routed top then read +26.2 ps at SS.
+     - the top's stage checks in CI
+   * - G13
+     - Port skew is held to the mean over all sinks, macros included, and one
+       leaf of the partition's line queue read 41.0 ps against 40 ps at SS.
+     - moderate
+     - The partition ECO swaps the late port registers' clock buffers to SLVT
+       until none is more than 30 ps late in the flow's timing
+       (``PARTITION_PORT_CLOCK_BOUND``).
+     - sign-off ``clocks`` of the grade's partition
