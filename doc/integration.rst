@@ -292,11 +292,11 @@ partition and the top grid are in series, so it is shared as 1% inside a
 partition and 2% at the top. The drop on the chip's side of the feed points
 belongs to the chip's own budget. The partition read 0.399% on VDD and 0.384%
 on VSS in a trial layout of the gated RTL (``runs/memory_clock_gating.rst``).
-Sign-off's analysis of the top gives each hardened partition no current and
-reads 1.024% on VDD and 0.823% on VSS for the top's own cells and macros
-(``runs/top_ir_again.rst``). With each partition's current drawn at its strap
-pins as the partition's own analysis draws it, the top's grid reads 1.67% on
-VDD and 1.26% on VSS (``make ir-partition-load``, ``runs/top_power_grid.rst``).
+The top's figure with the partitions loaded is open, because the drop analysis
+loads each partition's current on one line of nodes (``signoff/pending``,
+row ``gbs_top:ir``). With each partition's current drawn at its strap pins as
+the partition's own analysis draws it, the top's grid reads 1.67% on VDD and
+1.26% on VSS (``make ir-partition-load``, ``runs/top_power_grid.rst``).
 
 The drop limit assumes 2.5 mW for each active ``fakeram_256x64`` and 1.5 mW for
 each ``fakeregfile_64x64``, which is 197 mW for the 26 and 88 of the block.

@@ -284,8 +284,8 @@ record says what was read and decided.
      - 0
      - -
    * - top_ir_again
-     - top both grades, 54bd3f0 and 96e141f layouts
-     - sign-off ``ir`` alone
+     - top both grades, 54bd3f0 and 96e141f layouts; top at c387f6d
+     - sign-off ``ir`` alone (misread), whole run with ``--release``
      - -
      - -
      - -

@@ -2,20 +2,21 @@
 The top's IR item judged again
 =====================================
 
-Both levels' tops had their ``ir`` item open under a ``tool:`` row
-(``gbs_top:ir`` and ``gbs_top_g125:ir``): the command's analysis drew each
+Both levels' tops have their ``ir`` item open under a ``tool:`` row
+(``gbs_top:ir`` and ``gbs_top_g125:ir``): the command's analysis draws each
 hardened partition's whole current at one node per rail, and those nodes set
 a drop of about 3.6% against the 2% limit. The command on this machine was
-run on them again, the ``ir`` check alone.
+run on them again. The first reading passed and was wrong; the whole run
+that followed restored both rows.
 
-The runs
-========
+The ``ir`` check alone
+======================
 
-``signoff run signoff/gbs_top.toml --only ir`` in the checkout and build of
-the local CI run of 54bd3f0 (release 1.0's layouts, the same as 435f4f0's),
-and ``signoff run signoff/gbs_top_g125.toml --only ir`` on the 1.25 GHz
-grade's layouts of its whole run at 96e141f. Each had a folder of its own
-(``--out``) and ran alone; each took about ten minutes.
+``signoff run signoff/gbs_top.toml --only ir --out FOLDER`` in the checkout
+and build of the local CI run of 54bd3f0 (release 1.0's layouts, the same as
+435f4f0's), and ``signoff run signoff/gbs_top_g125.toml --only ir --out
+FOLDER`` on the 1.25 GHz grade's layouts of its whole run at 96e141f, each
+with a scratch folder of its own outside ``build/signoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -34,33 +35,31 @@ grade's layouts of its whole run at 96e141f. Each had a folder of its own
      - 0.978% (6.16 mV)
      - ``PASS``, 2 of 2 items
 
-The worst VDD node of release 1.0 is at the row FIFO's SRAM
-``g_lane[2].u_row_fifo.g_bank[1].u_bank.u_macro`` (22.2, 102.5 um), and of
-the grade at a crossing repeater on the east strip (``crossing_far58``, 460.9,
-225.5 um). Both runs printed: "nothing fails under the pending row ... remove
-the row if its fault is mended". The two rows are gone from
-``signoff/pending``.
+Both runs printed "nothing fails under the pending row ... remove the row if
+its fault is mended", and the two rows were taken out (c387f6d). The solver
+script that each run wrote (``ir/VDD.tcl``) gives every partition instance
+0 W. The check takes a partition's power from the partition's own run, which
+the top's run finds beside its output folder; a scratch folder has none
+beside it, so the partitions drew nothing and the drop was the top's own
+cells' alone.
 
-What changed
-============
+The whole run
+=============
 
-The command's version string is the same (1.6d) as in the runs that failed.
-Read from the solver script that it wrote (``ir/VDD.tcl``), each hardened
-partition instance now has 0 W in the power list, where the runs that failed
-gave each its whole power at its terminal node. The top's analysis thus
-judges the top's own cells and macros on the top's grid, and no longer the
-partitions' current through it.
+``signoff run signoff/gbs_top.toml -j 4 --release`` in the same checkout at
+c387f6d (its build unchanged, with the partition's whole run of 54bd3f0,
+``SIGNOFF PASS``, beside the top's output folder), alone on the machine but
+for layout stages of the grade. Its ``ir`` check failed as before:
 
-What stands beside it
-=====================
+.. code-block:: text
 
-``make ir-partition-load`` (and its bad input, ``make bad-inputs-ir``) stays
-in ``make signoff``. It is now the only check that draws the partitions'
-current through the top's grid: each partition's current at its strap pins,
-as the partition's own analysis draws it. Its figures are unchanged: 1.67%
-VDD and 1.26% VSS for release 1.0, 1.68% and 1.28% for the grade
-(``runs/whole_runs_memory.rst``, ``runs/grade_g125.rst``).
+   FAIL  ir           0 of 2 items passed, 1571 s
+         fail drop/VDD: 3.5927 % (at most 2), 22.6 mV at u_partition_2 (206.987, 50.696)
+         fail drop/VSS: 3.4608 % (at most 2), 21.8 mV at u_partition_0 (206.303, 223.272)
 
-Not run here: a whole run of the top with the rows removed. The ``ir``
-figure of ``runs/signoff.csv`` is not a recorded one (``record`` does not
-compare it).
+So the tool's fault stands, and both rows are back in ``signoff/pending``
+with this run added to their evidence. ``make ir-partition-load`` stays the
+stand-in for the part that sign-off cannot judge (1.67% VDD, 1.26% VSS for
+release 1.0; 1.68% and 1.28% for the grade). A check run with ``--only`` in a
+folder of its own does not see the partition's run: its figures of the top's
+``ir``, ``power`` and ``levels`` checks are not the whole run's.
