@@ -57,6 +57,14 @@ for layout stages of the grade. Its ``ir`` check failed as before:
          fail drop/VDD: 3.5927 % (at most 2), 22.6 mV at u_partition_2 (206.987, 50.696)
          fail drop/VSS: 3.4608 % (at most 2), 21.8 mV at u_partition_0 (206.303, 223.272)
 
+The run ended ``SIGNOFF FAIL gbs_top (not signed off): 30 passed; failed:
+ir`` in 82 minutes at 35.8 GB peak (``scripts/peak_memory.py``), with its
+``record`` check holding all 22 recorded figures, ``levels`` passing on the
+partition's run, ``drc`` on 297 of 1,484 windows, and ``mutants`` catching 27
+of 30 and 20 of 20 with no proof step noted as killed or timed out. With the
+row in place the verdict is ``SIGNOFF OPEN``, and ``--release`` fails an open item all the
+same.
+
 So the tool's fault stands, and both rows are back in ``signoff/pending``
 with this run added to their evidence. ``make ir-partition-load`` stays the
 stand-in for the part that sign-off cannot judge (1.67% VDD, 1.26% VSS for
