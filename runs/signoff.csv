@@ -32,11 +32,11 @@ gbs_partition_g125,excepted_endpoints,0
 gbs_partition_g125,exceptions,2
 gbs_partition_g125,hold_slack_ns,0.009923
 gbs_partition_g125,period_ns,0.8
-gbs_partition_g125,power_mw,56.7063
+gbs_partition_g125,power_mw,56.7173
 gbs_partition_g125,setup_slack_ns,0.030469
 gbs_partition_g125,synth_cells,45916
 gbs_partition_g125,timed_endpoints,50916
-gbs_partition_g125,wire_length_um,514454
+gbs_partition_g125,wire_length_um,514455
 gbs_top,bench_pass1_end_ns,23050.7
 gbs_top,bench_pass1_end_to_end_rows_per_cycle,3.724
 gbs_top,bench_pass1_rows_per_cycle,4
