@@ -350,7 +350,7 @@ port registers; TT 35.9 ps, FF 32.6 ps). Setup +30.5 ps at SS (an engine's
 high total), output setup +78.1 ps, hold +9.9 ps, static IR drop 0.483% on
 VDD and 0.460% on VSS, 56.71 mW at SS on the workload run at 800 ps, mutants
 28 of 30 and 20 of 20, bench, coverage, gate-level simulation, DRC on 52
-sampled windows and LVS passing. ``--record`` wrote its figures to
+sampled windows (52 of 260) and LVS passing. ``--record`` wrote its figures to
 ``runs/signoff.csv``.
 
 ``gbs_top_g125``: ``SIGNOFF FAIL`` in 76 minutes at 42.2 GB peak (four checks
@@ -534,3 +534,31 @@ top's and 5.7% of the chip's, final (``make GRADE=g125 counts``); 275,673
 instances in all. ``make GRADE=g125 views-check`` fails: the top's view reads
 +29.0 ps of setup against the final stage's +26.2 ps, and 7.7 ps of hold at
 FF against 12.2 ps.
+
+Whole runs on the closed layouts
+================================
+
+On the layouts of 84660d5, with the views committed in ``views/g125``, one
+whole run at a time on this machine. The
+local CI run of e9d2de5 on a clean clone (``make ci``, with the grade's flow
+and layout checks, 78 minutes, ``CI PASS``) rebuilt the same layouts: every
+stage figure of both levels came out as above.
+
+``gbs_partition_g125``, ``signoff run ... -j 6 --record`` at 668bb74 (the
+port skew row still listed), beside the local CI run's layout stages: ``SIGNOFF FAIL`` with 28 checks passed and ``clocks`` failing
+only on that row, under which nothing failed: port skew 31.5 ps at SS, 31.5
+ps at TT and 30.8 ps at FF against 40 ps, 0 of 616 port registers over.
+``--record`` renewed two figures (power 56.72 mW, wire length 514,455 um).
+The row was removed (33d7b06), and ``signoff run ... -j 6 --release`` at
+6ab87cd ended ``SIGNOFF PASS gbs_partition_g125: 30 passed`` in 27 minutes at
+27.2 GB peak: setup +30.5 ps at SS, hold +9.9 ps at FF, static IR 0.483% on
+VDD and 0.460% on VSS, 56.72 mW at SS on the workload run, DRC on sampled
+windows (52 of 260) and LVS passing, mutants 28 of 30 and 20 of 20, its ``record`` check
+holding all 21 recorded figures.
+
+.. code-block:: text
+
+   PASS  clocks       11 of 11 items passed
+         port_skew/func/SS/core_clk: 0.031501 ns (at most 0.04), u_queue.entry_line[0][156]$_DFFE_PP_/CLK at 0.3211, mean 0.2896; 0 of 616 port registers over
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS gbs_partition_g125: 30 passed; not applicable: frozen, antenna, levels, faults
