@@ -562,3 +562,26 @@ holding all 21 recorded figures.
          port_skew/func/SS/core_clk: 0.031501 ns (at most 0.04), u_queue.entry_line[0][156]$_DFFE_PP_/CLK at 0.3211, mean 0.2896; 0 of 616 port registers over
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS gbs_partition_g125: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``gbs_top_g125``, ``signoff run ... -j 4 --record`` at 6ab87cd (the setup
+row still listed): ``SIGNOFF FAIL gbs_top_g125 (not signed off): 28 passed;
+failed: slack; open: ir`` in 72 minutes at 46.2 GB peak, 8 minutes in. Every
+slack item passed (setup +9.3 ps at SS, ``u_partition_0/out_line[0]`` to
+``g_lane[0].u_line_skid.g_entry[1].line_q[0]``; hold +11.9 ps at FF) and
+``slack`` failed only on the ``gbs_top_g125:slack`` row, removed in 616e75c.
+``ir`` read 3.64% on VDD and 3.51% on VSS at the partitions' terminals (the
+tool row); ``make GRADE=g125 ir-partition-load`` on this run read 1.69% and
+1.28% (pass) and its bad input failed as it must. ``levels`` passed on the
+partition's release run, clocks passed (port skew 26.3 ps), DRC on 297 of
+1,484 windows and LVS passed, 273.7 mW at SS. Mutants 27 of 30 and 20 of 20
+rest on the bench alone: the proof step that tries survivors for equivalence
+was killed (``yosys exited with -9``) at the run's memory peak. ``--record``
+renewed the top's figures in ``runs/signoff.csv``.
+
+The own scripts of ``make signoff`` ran by hand beside it: ``check-partition``,
+``check-top``, ``flat-timing`` (setup +21.4 ps at SS, hold +9.6 ps at FF),
+the scan and reset netlist simulations of both levels passed;
+``views-check`` failed (the top's view reads 7.7 ps of hold at FF against the
+final stage's 12.2 ps). The reset sweep was not run for the grade (G8). Not
+run: ``make signoff`` for the grade from a clean checkout, and the top's
+``--release`` run.

@@ -64,16 +64,16 @@ gbs_top_g125,bench_pass1_start_ns,14402.8
 gbs_top_g125,bench_pass2_address_order_rows_per_cycle,0.529
 gbs_top_g125,bench_pass2_bucket_cycles,1586
 gbs_top_g125,bench_pass2_interleaved_rows_per_cycle,1.726
-gbs_top_g125,cell_area_um2,9334.03
+gbs_top_g125,cell_area_um2,9323.33
 gbs_top_g125,core_area_um2,143511
 gbs_top_g125,die_area_um2,143511
 gbs_top_g125,excepted_endpoints,576
 gbs_top_g125,exceptions,14
-gbs_top_g125,hold_slack_ns,0.010875
+gbs_top_g125,hold_slack_ns,0.011931
 gbs_top_g125,max_delays_ns,0.8
 gbs_top_g125,period_ns,0.8
-gbs_top_g125,power_mw,273.802
-gbs_top_g125,setup_slack_ns,-0.015042
+gbs_top_g125,power_mw,273.663
+gbs_top_g125,setup_slack_ns,0.009301
 gbs_top_g125,synth_cells,25686
 gbs_top_g125,timed_endpoints,54058
-gbs_top_g125,wire_length_um,1.13324e+06
+gbs_top_g125,wire_length_um,1.11019e+06
