@@ -350,7 +350,7 @@ port registers; TT 35.9 ps, FF 32.6 ps). Setup +30.5 ps at SS (an engine's
 high total), output setup +78.1 ps, hold +9.9 ps, static IR drop 0.483% on
 VDD and 0.460% on VSS, 56.71 mW at SS on the workload run at 800 ps, mutants
 28 of 30 and 20 of 20, bench, coverage, gate-level simulation, DRC on 52
-sampled windows (52 of 260) and LVS passing. ``--record`` wrote its figures to
+sampled windows and LVS passing. ``--record`` wrote its figures to
 ``runs/signoff.csv``.
 
 ``gbs_top_g125``: ``SIGNOFF FAIL`` in 76 minutes at 42.2 GB peak (four checks
@@ -539,22 +539,22 @@ Whole runs on the closed layouts
 ================================
 
 On the layouts of 84660d5, with the views committed in ``views/g125``, one
-whole run at a time on this machine. The
-local CI run of e9d2de5 on a clean clone (``make ci``, with the grade's flow
+whole run at a time on this machine. The local CI run of e9d2de5 on a clean clone (``make ci``, with the grade's flow
 and layout checks, 78 minutes, ``CI PASS``) rebuilt the same layouts: every
 stage figure of both levels came out as above.
 
 ``gbs_partition_g125``, ``signoff run ... -j 6 --record`` at 668bb74 (the
-port skew row still listed), beside the local CI run's layout stages: ``SIGNOFF FAIL`` with 28 checks passed and ``clocks`` failing
-only on that row, under which nothing failed: port skew 31.5 ps at SS, 31.5
+port skew row still listed), beside the local CI run's layout stages:
+``SIGNOFF FAIL`` with 28 checks passed and ``clocks`` failing only on that
+row, under which nothing failed: port skew 31.5 ps at SS, 31.5
 ps at TT and 30.8 ps at FF against 40 ps, 0 of 616 port registers over.
 ``--record`` renewed two figures (power 56.72 mW, wire length 514,455 um).
 The row was removed (33d7b06), and ``signoff run ... -j 6 --release`` at
 6ab87cd ended ``SIGNOFF PASS gbs_partition_g125: 30 passed`` in 27 minutes at
 27.2 GB peak: setup +30.5 ps at SS, hold +9.9 ps at FF, static IR 0.483% on
 VDD and 0.460% on VSS, 56.72 mW at SS on the workload run, DRC on sampled
-windows (52 of 260) and LVS passing, mutants 28 of 30 and 20 of 20, its ``record`` check
-holding all 21 recorded figures.
+windows (52 of 260) and LVS passing, mutants 28 of 30 and 20 of 20, its
+``record`` check holding all 21 recorded figures.
 
 .. code-block:: text
 
@@ -577,6 +577,14 @@ partition's release run, clocks passed (port skew 26.3 ps), DRC on 297 of
 rest on the bench alone: the proof step that tries survivors for equivalence
 was killed (``yosys exited with -9``) at the run's memory peak. ``--record``
 renewed the top's figures in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   FAIL  slack        48 of 49 items passed, 751 s
+         fail pending/*: nothing fails under the pending row gbs_top_g125:slack: remove the row
+   FAIL  ir           0 of 2 items passed
+         fail drop/VSS: 3.5081 % (at most 2), 22.1 mV at u_partition_0 (206.303, 223.272) [open: tool: ...]
+   SIGNOFF FAIL gbs_top_g125 (not signed off): 28 passed; failed: slack; open: ir; not applicable: frozen, antenna, faults, record
 
 The own scripts of ``make signoff`` ran by hand beside it: ``check-partition``,
 ``check-top``, ``flat-timing`` (setup +21.4 ps at SS, hold +9.6 ps at FF),

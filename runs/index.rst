@@ -292,3 +292,21 @@ record says what was read and decided.
      - -
      - -
      - -
+   * - grade_g125, closing the two misses
+     - both g125, 84660d5
+     - final
+     - +21.4 / +26.2
+     - 0.0
+     - +10.4 / +12.2
+     - 0
+     - 0
+     - -
+   * - grade_g125, whole runs on the closed layouts
+     - both g125, 6ab87cd (84660d5 layouts)
+     - partition ``--release``, top whole sign-off at -j 4
+     - +30.5 / +9.3
+     - 0.0
+     - +9.9 / +11.9
+     - -
+     - 0
+     - -

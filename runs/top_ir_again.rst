@@ -62,8 +62,8 @@ ir`` in 82 minutes at 35.8 GB peak (``scripts/peak_memory.py``), with its
 ``record`` check holding all 22 recorded figures, ``levels`` passing on the
 partition's run, ``drc`` on 297 of 1,484 windows, and ``mutants`` catching 27
 of 30 and 20 of 20 with no proof step noted as killed or timed out. With the
-row in place the verdict is ``SIGNOFF OPEN``, and ``--release`` fails an open item all the
-same.
+row in place the verdict is ``SIGNOFF OPEN``, and ``--release`` fails an open
+item all the same.
 
 So the tool's fault stands, and both rows are back in ``signoff/pending``
 with this run added to their evidence. ``make ir-partition-load`` stays the
