@@ -199,7 +199,8 @@ it does the following.
      - high and OKAY from the first ``fab_clk`` edge with the pin low
    * - ``ahb_hrdata``
      - unchanged
-     - unchanged
+     - can take the data of a read that the reset cuts, at the first edge with
+       the pin low
    * - transfer in progress
      - ended with ERROR, or with OKAY if its acknowledge was already on the way
      - dropped without a response
@@ -231,7 +232,9 @@ Outcome of each reset case
      - ERROR
      - A register write or a clearing write is undone by the reset. A
        descriptor HI write may have been written to the table, which is not
-       reset, if the table had already taken the request. A read has no effect.
+       reset, if the table had already taken the request. A LO write may have
+       loaded the staging register and a LO read the read-hold register, which
+       have no reset. Any other read has no effect.
    * - core reset after the acknowledge was raised
      - OKAY, or ERROR if the fabric side sees the reset first
      - The access was carried out. A register written by it then takes its
@@ -260,8 +263,9 @@ Outcome of each reset case
      - as for one longer core reset
 
 So an ERROR response for a mapped word access means that the access was not
-carried out, with one exception. A descriptor HI write that meets a core reset
-may have been written, and software rewrites that descriptor.
+carried out, with these exceptions at a core reset: a descriptor HI write may
+have been written, and a LO write or LO read may have loaded the staging or
+read-hold register. Software rewrites a descriptor whose HI write got ERROR.
 
 Reset-pulse sweep
 -----------------
@@ -307,8 +311,9 @@ is low. The sweep makes 768 fabric pulses.
        A line offered stays unchanged until it is taken.
    * - partition ports
      - No entry is sent while the partition's logic is in reset. ``in_ready``
-       and ``out_valid`` are low from the third edge that samples the
-       partition reset low, because the partition registers it once more.
+       and ``out_valid`` are low from the second ``core_clk`` edge that samples
+       the partition's ``core_rst_n`` low, for as long as it stays low. An
+       entry or line before that is lost with the reset.
    * - AHB-Lite, core reset
      - A transfer sampled while ``core_rst_n`` is low gets ERROR, an IDLE
        transfer gets OKAY without wait states, and the transfer in the first
@@ -321,7 +326,10 @@ is low. The sweep makes 768 fabric pulses.
        transfer after the release is held with wait states and gets OKAY, and
        an unmapped read gets the two-cycle ERROR at once.
    * - ``ahb_hrdata``
-     - Changes only for a read that ends with OKAY.
+     - Changes only for the last cycle of a read that ends with OKAY. A
+       descriptor read waiting at a fabric pulse is cut before its data
+       returns, so the sweep does not reach the load at the first edge with
+       the pin low.
    * - carried out or not
      - Each access that the core side takes (``u_ahb.access_valid``) is matched
        in order to a transfer that the slave took. OKAY means carried out
@@ -329,9 +337,11 @@ is low. The sweep makes 768 fabric pulses.
        after the core side took the access. The staging register shows the
        outcome of every probe at the port.
    * - registers
-     - After a core reset CTRL, ERROR, ROW_COUNT and LINE_COUNT read 0, STATUS
-       reads 0x00000010 and the staging register keeps its value. After a
-       fabric reset CTRL is unchanged. A descriptor commit cut by either reset
+     - After a core reset CTRL, ERROR, ROW_COUNT and LINE_COUNT read 0 and the
+       staging register keeps its value. STATUS reads 0x00000010, since the
+       sweep reads it only after four other accesses, later than the 15th
+       ``core_clk`` edge after the release. After a fabric reset CTRL is
+       unchanged. A descriptor commit cut by either reset
        leaves the old or the new value.
    * - core domain during a fabric reset
      - Beats and lines pass while ``fab_rst_n`` is low, and the model, the

@@ -148,9 +148,12 @@ Resets
 ``core_rst_n`` can be asserted and released at any time. ``fab_rst_n`` can be
 asserted at any time but must be released synchronously to ``fab_clk``, since
 the AHB-Lite response flops are cleared by the pin directly, and the
-constraints time it as an AHB-Lite input (670 ps). Each reset is released
-through a two-flop synchronizer of its own domain, so a pulse of any length
-resets its domain fully, provided its clock runs.
+constraints time it as an AHB-Lite input (670 ps). ``fab_rst_n`` is the reset
+of the AHB-Lite layer, so the master is reset with the slave. Each reset is
+released through a two-flop synchronizer of its own domain, so a pulse of any
+length resets its domain fully, provided its clock runs. ``core_clk`` must run
+while the unit is accessed, and an access made while it is stopped waits until
+it runs.
 
 Either reset can be asserted alone. The table in ``interface.rst`` (Reset of one
 clock domain) states what that does at every port, register and memory, and
@@ -190,7 +193,7 @@ the nominal clocks, with wait states while it crosses to the core domain.
 
 The block needs the following from its DMA and from software.
 
-* Before each pass, every bucket's descriptor is written with the start address
+* Before each table, every bucket's descriptor is written with the start address
   of its region, the region's size in lines and ROWS = 0, each by a write of LO
   and then HI.
 * CTRL.PASS2 is changed only while STATUS.IDLE is 1 and CTRL.ENABLE is 0, so it is

@@ -184,7 +184,8 @@ A beat is taken at a rising edge of ``core_clk`` where ``row_valid`` and
 ``row_ready`` are both high, and a line is taken where ``line_valid`` and
 ``line_ready`` are both high. ``row_ready`` is driven from a register and does
 not depend on ``row_valid``. It is low while the core domain is in reset, while
-``CTRL.ENABLE`` is 0, and while the FIFOs lack room. ``line_valid`` is driven from
+``CTRL.ENABLE`` is 0, and while the FIFOs lack room. ``row_valid`` may fall, and
+the beat change, before the beat is taken. ``line_valid`` is driven from
 a register, does not depend on ``line_ready``, and once high it stays high with
 the line unchanged until the line is taken.
 
@@ -219,7 +220,8 @@ from a register.
      - in
      - 1
      - ``core_clk``
-     - synchronous reset from a top register, active low
+     - synchronous reset from a top register, active low, low for at least
+       two ``core_clk`` cycles
    * - ``in_valid``
      - in
      - 1
@@ -244,7 +246,8 @@ from a register.
      - in
      - 1
      - ``core_clk``
-     - an end mark without a row, ``in_last`` is then 1 too
+     - an end mark without a row, ``in_last`` is then 1 too. In pass 2 an end
+       mark while no bucket is loading has no effect.
    * - ``out_valid``
      - out
      - 1
@@ -279,8 +282,9 @@ from a register.
      - out
      - 1
      - ``core_clk``
-     - an entry, row, line or bucket is in flight or an engine is busy, open
-       rows awaiting an end mark aside
+     - an entry, row, line or bucket is in flight or an engine is busy. Open
+       rows, and evicted rows that wait in the bucket buffer for an end mark,
+       do not count.
    * - ``status_overflow``
      - out
      - 1
@@ -311,12 +315,14 @@ entry that comes with ``in_valid``, and the top takes every line that comes with
 ``out_valid``. The ready signals only ask the sender to stop, and the sender sees
 them late.
 
-An entry can still arrive in each of the three cycles after ``in_ready`` falls at
-the partition pin, because the top registers ``in_ready`` and drives ``in_valid``
-from a register. The partition therefore lowers ``in_ready`` while fewer than
-four entries of room remain. The partition can still send a line in each of the
-three cycles after its pin register shows ``out_ready`` low, and the top keeps a
-four-entry skid for each partition to take them.
+``in_valid`` can still be high at each of the three ``core_clk`` edges after the
+edge at which ``in_ready`` falls, because the top registers ``in_ready`` and
+drives ``in_valid`` from a register. With the entry already at the pin when the
+partition chooses ``in_ready``, six entries can follow an ``in_ready`` that is
+high for one cycle, so the partition raises it only while six entries of room
+remain. A line can still come at each of
+the two ``core_clk`` edges after the edge at which the top lowers ``out_ready``,
+and the top keeps a four-entry skid for each partition to take them.
 
 Restart after a stall
 ~~~~~~~~~~~~~~~~~~~~~
@@ -418,7 +424,10 @@ there before its response, with wait states meanwhile.
      - descriptor b, bits 63:32
 
 The reset values are those seen after a core reset. STATUS reads 0x00000010 once
-the datapath is empty, which it is right after a core reset.
+the datapath is empty. Each sort engine clears its histograms for eight cycles
+after its reset and is busy meanwhile, so STATUS reads 0x0000000F (PART_BUSY
+1111, IDLE 0) up to the 15th ``core_clk`` edge after ``core_rst_n`` rises, and
+the first read that the AHB-Lite path lets through can see it.
 
 .. list-table::
    :header-rows: 1
@@ -428,20 +437,29 @@ the datapath is empty, which it is right after a core reset.
      - meaning
    * - CTRL.ENABLE
      - The row port takes beats only while it is 1. Clearing it stops the row
-       port, and the rows already taken are processed to the end.
+       port, and the rows already taken are processed to the end. In pass 2
+       software clears it only after the ``row_last`` beat of a bucket has been
+       taken.
    * - CTRL.PASS2
      - Selects pass 2. Software changes it only while STATUS.IDLE is 1 and
        CTRL.ENABLE is 0, and the behaviour is undefined otherwise. A pass-1
-       table must have ended with ``row_last`` before, or its open rows remain.
+       table must have ended with ``row_last`` before, because pass 2 builds
+       its lines in the bucket buffer and the rows of a table left open are
+       lost.
    * - STATUS.PART_BUSY
-     - Bit p is ``status_busy`` of partition p.
+     - Bit p is ``status_busy`` of partition p. It reaches STATUS through two
+       registers, so it lags the partition by three ``core_clk`` cycles.
    * - STATUS.IDLE
      - Nothing is in flight anywhere, whatever CTRL.ENABLE is. The ingress, the
-       FIFOs, the merge and every partition are empty. Open rows awaiting an end
-       mark do not count, so IDLE can be 1 in the middle of a pass-1 table.
+       FIFOs, the merge and every partition are empty. Open rows, and evicted
+       rows that wait in the bucket buffer for an end mark, do not count, so
+       IDLE can be 1 in the middle of a pass-1 table. Apart from those rows,
+       IDLE is 0 while any line of a beat taken before the read's address phase
+       is still to be taken.
    * - STATUS.PASS2
      - CTRL.PASS2, which drives ``cfg_pass2`` of the partitions through a
-       register.
+       register. It shows a change at once, and the partitions take the change
+       two ``core_clk`` cycles later.
 
 Writing 1 to an ERROR bit clears it, and writing 0 leaves it. When an error occurs
 in the cycle of the clearing write, the bit stays set. A write of any value to a
@@ -515,12 +533,13 @@ and the unit runs at about a quarter of the interleaved rate.
 The DMA sizes each bucket from its descriptor's ROWS field after pass 1. With the
 descriptor written before the table, ROWS is the number n of valid rows written
 for the bucket, and they lie at consecutive 8-byte positions from the bucket's
-start address, because only a bucket's last line is partial. The DMA sends them in
-n / 4 beats, rounded up. Every beat but the last has ``row_keep`` 1111. The last
-beat has the low n mod 4 bits of ``row_keep`` set, or all four when n is a
-multiple of 4, and carries ``row_last``. A bucket with n = 0 is skipped. A bucket
-with n above 256 cannot be sorted in one load, and the partition drops its rows
-beyond the 256th.
+start address, because only a bucket's last line is partial. This holds when the
+pass sent one table, and software writes the descriptors again before each
+further table. The DMA sends the rows in n / 4 beats, rounded up. Every beat but
+the last has ``row_keep`` 1111. The last beat has the low n mod 4 bits of
+``row_keep`` set, or all four when n is a multiple of 4, and carries
+``row_last``. A bucket with n = 0 is skipped. A bucket with n above 256 cannot be
+sorted in one load, and the partition drops its rows beyond the 256th.
 
 Order of requests
 =================
@@ -556,7 +575,9 @@ Order of requests
    * - pass-2 buckets and engines of one partition
      - Each bucket goes to an idle engine in arrival order, and which engine it
        is has no effect at the ports. Buckets sorted at the same time can finish
-       in any order, and their lines can interleave at the line port.
+       in any order. A partition sends each bucket's lines together, so two
+       loads of one descriptor index each go out at consecutive addresses, in
+       either order.
    * - lines of different buckets or partitions
      - The order is free.
    * - lines of one bucket
@@ -642,7 +663,9 @@ core domain has answered the fabric reset, and is then carried out.
      - every access gets ERROR and is not carried out
      - no transfer taken, the first one after the release waits
    * - partition ports
-     - ``in_ready`` and ``out_valid`` low while the partition reset is asserted
+     - ``in_ready`` and ``out_valid`` low from the second ``core_clk`` edge that
+       samples the partition's ``core_rst_n`` low, for as long as it stays low.
+       An entry or line before that is lost with the reset.
      - unaffected
    * - CTRL, ERROR, counters
      - cleared

@@ -148,10 +148,11 @@ register in consecutive cycles.
 R3 issues its tail read in cycle 3, the cycle in which R1 writes the same word,
 so that read data is undefined. R3 takes its open row from the bypass of R2 and
 ignores the read data. In cycle 7 the drain reads bank 1 of all eight slot banks at
-address 2, and the line with slots 0 to 7 and ``line_keep`` 0xFF enters the
-output queue in cycle 8. R5 would write slot bank 0 at that address in cycle 7,
-which is the word being drained, so its write is held to cycle 8 and the pipeline
-holds behind it. The next line of bucket 5 starts with (0x42800022, 3). If the
+address 2. The line with slots 0 to 7 and ``line_keep`` 0xFF enters the output
+queue in cycle 8 and is offered at ``out_valid`` in cycle 9, while the queue is
+empty and ``out_ready`` is high. R5 would write slot bank 0 at address 2 in
+cycle 7, which is the word being drained, so its write is held to cycle 8 and the
+pipeline holds behind it. The next line of bucket 5 starts with (0x42800022, 3). If the
 end mark came with R5, the flush would evict (0x42800033, 6) into slot 1 and
 drain a partial line with ``line_keep`` 0x03.
 
@@ -214,7 +215,8 @@ A partition takes one entry a cycle from its FIFO into its input register. In
 pass 1 the row goes down the tail pipeline. In pass 2 it goes to the engine
 loader, and the line packer takes the sorted rows of one engine at a time. The
 packer builds its lines in the slot banks of the bucket buffer, which pass 1
-leaves idle, and drains them to the output queue like pass-1 lines.
+leaves idle once its table has ended, and drains them to the output queue like
+pass-1 lines.
 
 ::
 
