@@ -31,6 +31,7 @@ all: place
 include tools/tools.mk
 include tb/bench.mk
 include tb/reset_sweep.mk
+include tb/crossing.mk
 include flow/partition.mk
 include flow/top.mk
 include tb/netlist.mk
