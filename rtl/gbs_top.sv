@@ -66,7 +66,7 @@ module gbs_top (
   logic busy_now;
   logic top_busy;
   logic [2:0] row_accept_count;
-  logic stray_event;
+  logic [2:0] stray_rows;
   logic limit_event;
   logic line_sent;
 
@@ -196,7 +196,7 @@ module gbs_top (
     .fifo_last   (fifo_last),
     .fifo_empty  (fifo_empty),
     .fifo_count  (fifo_count),
-    .stray_event (stray_event),
+    .stray_rows  (stray_rows),
     .busy        (distributor_busy)
   );
 
@@ -427,7 +427,7 @@ module gbs_top (
     .ctrl_pass2       (ctrl_pass2),
     .part_busy        (part_busy_q),
     .top_busy         (top_busy),
-    .stray_event      (stray_event),
+    .stray_rows       (stray_rows),
     .overflow_event   (overflow_q),
     .limit_event      (limit_event),
     .row_accept_count (row_accept_count),

@@ -3,7 +3,8 @@
 // and completes with OKAY when the acknowledge returns. Other transfers get the
 // two-cycle ERROR response at once, and a pending transfer gets it when the core
 // domain signals that it is in reset. After a fabric reset no request is raised
-// until the core domain has returned the fabric reset indication.
+// until the core domain has returned the fabric reset indication. The pin
+// itself clears the response state at once.
 module gbs_ahb_slave
   import gbs_pkg::*;
 (
@@ -51,8 +52,8 @@ module gbs_ahb_slave
   logic        descriptor_hit;
   logic        decode_ok;
   logic        waiting;
-  logic        stale;
-  logic        taken_early;
+  logic        fab_reset_due;
+  logic [1:0]  return_settled;
   logic [10:0] phase_addr;
   logic        phase_write;
   logic        link_ready;
@@ -71,9 +72,12 @@ module gbs_ahb_slave
     .q     (ack_sync)
   );
 
+  // Not reset, so that the return is seen in order across a fabric reset.
+  // return_settled masks it for two edges after the reset, as a reset
+  // synchronizer would be masked, so the indication falls no earlier.
   gbs_sync2 u_fab_reset_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (fab_reset_ack),
     .q     (fab_reset_ack_sync)
   );
@@ -93,17 +97,16 @@ module gbs_ahb_slave
   assign decode_ok      = word_access && (register_hit || descriptor_hit);
 
   // Response state, held in the output flops: IDLE 10, WAIT 00, first ERROR
-  // cycle 01, second ERROR cycle 11. These flops are cleared by the pin, not
-  // by the synchronized reset, so that a transfer in the first cycles after
-  // the pin rises is taken and held. The pin rises synchronously to clk. A
-  // pulse that falls and rises between two edges reaches only the
-  // synchronized reset, so while that is low a waiting state that was not
-  // taken since the pin rose is dropped too.
+  // cycle 01, second ERROR cycle 11. The pin sets IDLE asynchronously, so that
+  // a fall at any time, even between two edges, drops the transfer at once
+  // without a setup check on the pin. Only its release is timed against clk.
+  // The flops leave reset at the first edge after the pin rises, while the
+  // synchronized reset stays low for two more edges, so a transfer in those
+  // cycles is taken and held with wait states.
   assign waiting = !hreadyout && !hresp;
-  assign stale   = !rst_n && !taken_early && !hreadyout;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n_pin || stale) begin
+  always_ff @(posedge clk or negedge rst_n_pin) begin
+    if (!rst_n_pin) begin
       hreadyout <= 1'b1;
       hresp     <= 1'b0;
     end else if (hreadyout) begin
@@ -122,15 +125,6 @@ module gbs_ahb_slave
     end
   end
 
-  // transfer taken while the synchronized reset is low
-  always_ff @(posedge clk) begin
-    if (!rst_n_pin) begin
-      taken_early <= 1'b0;
-    end else begin
-      taken_early <= !rst_n && (taken_early || (hreadyout && address_phase));
-    end
-  end
-
   // address phase capture
   always_ff @(posedge clk) begin
     if (address_phase) begin
@@ -139,14 +133,34 @@ module gbs_ahb_slave
     end
   end
 
-  // fabric reset indication, four-phase
+  // Fabric reset indication, four-phase. A reset raises it only once the
+  // return of the previous handshake is seen low, so the core side sees every
+  // fall of the indication, and a return seen high after the rise answers
+  // this rise. The indication has no reset of its own, because a reset must
+  // not cut a fall that the core side has not yet seen.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fab_reset_ind <= 1'b1;
-      link_ready    <= 1'b0;
+      fab_reset_due  <= 1'b1;
+      return_settled <= 2'b00;
     end else begin
-      fab_reset_ind <= fab_reset_ind && !fab_reset_ack_sync;
-      link_ready    <= link_ready || (!fab_reset_ind && !fab_reset_ack_sync);
+      fab_reset_due  <= fab_reset_due && !fab_reset_ind;
+      return_settled <= {return_settled[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((!rst_n || fab_reset_due) && !fab_reset_ack_sync) begin
+      fab_reset_ind <= 1'b1;
+    end else if (rst_n && return_settled[1] && fab_reset_ack_sync) begin
+      fab_reset_ind <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_ready <= 1'b0;
+    end else begin
+      link_ready <= link_ready || (!fab_reset_due && !fab_reset_ind && !fab_reset_ack_sync);
     end
   end
 
@@ -164,10 +178,13 @@ module gbs_ahb_slave
   assign complete_err = waiting && core_down && !complete_ok;
   assign launch       = waiting && !req && link_ready && !core_down && !ack_sync;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // The pin clears the request asynchronously too. A fall just before the edge
+  // that launches a request would otherwise leave the request flop and the
+  // field gate to settle apart, and the core could take half-loaded fields.
+  always_ff @(posedge clk or negedge rst_n_pin) begin
+    if (!rst_n_pin) begin
       req <= 1'b0;
-    end else if (complete_ok || core_down) begin
+    end else if (!rst_n || complete_ok || core_down) begin
       req <= 1'b0;
     end else if (launch) begin
       req <= 1'b1;

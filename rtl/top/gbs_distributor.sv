@@ -27,7 +27,7 @@ module gbs_distributor (
   output logic [3:0][2:0]  fifo_count,
 
   // status
-  output logic             stray_event,
+  output logic [2:0]       stray_rows,
   output logic             busy
 );
 
@@ -43,9 +43,6 @@ module gbs_distributor (
   logic [1:0]             bucket_part;
   logic [3:0]             match;
   logic [3:0]             stray;
-  logic [2:0]             stray_count;
-  logic [31:0]            stray_pending;
-  logic [32:0]            stray_sum;
   logic                   bucket_clear;
   logic [3:0][3:0]        mask_next;
   logic [3:0]             last_next;
@@ -83,13 +80,14 @@ module gbs_distributor (
     end
   end
 
+  // strays of the beat, counted by the registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stray_count <= 3'd0;
+      stray_rows <= 3'd0;
     end else if (pass2 && beat_valid) begin
-      stray_count <= 3'(stray[0]) + 3'(stray[1]) + 3'(stray[2]) + 3'(stray[3]);
+      stray_rows <= 3'(stray[0]) + 3'(stray[1]) + 3'(stray[2]) + 3'(stray[3]);
     end else begin
-      stray_count <= 3'd0;
+      stray_rows <= 3'd0;
     end
   end
 
@@ -166,25 +164,9 @@ module gbs_distributor (
     end
   end
 
-  // Strays are reported one a cycle, and a beat can drop up to four rows, so
-  // the count waits here. The counter saturates like the register it feeds.
-  assign stray_sum = 33'(stray_pending) + 33'(stray_count) - 33'(stray_pending != 32'd0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stray_pending <= 32'd0;
-    end else if (stray_sum[32]) begin
-      stray_pending <= 32'hFFFF_FFFF;
-    end else begin
-      stray_pending <= stray_sum[31:0];
-    end
-  end
-
-  assign stray_event = stray_pending != 32'd0;
-
   // status
   always_comb begin
-    busy = (stray_count != 3'd0) | (stray_pending != 32'd0);
+    busy = stray_rows != 3'd0;
     for (int p = 0; p < 4; p++) begin
       busy = busy | (|fifo_mask[p]) | fifo_empty[p];
     end

@@ -23,7 +23,7 @@ module gbs_regs
   // status and events
   input  logic [3:0]  part_busy,
   input  logic        top_busy,
-  input  logic        stray_event,
+  input  logic [2:0]  stray_rows,
   input  logic [3:0]  overflow_event,
   input  logic        limit_event,
   input  logic [2:0]  row_accept_count,
@@ -40,7 +40,7 @@ module gbs_regs
 
   logic [3:0]  busy_q;
   logic        top_busy_q;
-  logic        stray_q;
+  logic [2:0]  strays_q;
   logic        overflow_q;
   logic        limit_q;
   logic [2:0]  rows_q;
@@ -65,6 +65,7 @@ module gbs_regs
   logic [2:0]  error_events;
   logic [2:0]  error_clear;
   logic [31:0] stray_count;
+  logic [32:0] stray_sum;
   logic [31:0] row_count;
   logic [31:0] line_count;
   logic        clear_stray;
@@ -77,7 +78,7 @@ module gbs_regs
     if (!rst_n) begin
       busy_q     <= '0;
       top_busy_q <= 1'b0;
-      stray_q    <= 1'b0;
+      strays_q   <= '0;
       overflow_q <= 1'b0;
       limit_q    <= 1'b0;
       rows_q     <= '0;
@@ -85,7 +86,7 @@ module gbs_regs
     end else begin
       busy_q     <= part_busy;
       top_busy_q <= top_busy;
-      stray_q    <= stray_event;
+      strays_q   <= stray_rows;
       overflow_q <= |overflow_event;
       limit_q    <= limit_event;
       rows_q     <= row_accept_count;
@@ -112,7 +113,7 @@ module gbs_regs
   end
 
   // Error flags. An event in the cycle of a clearing write keeps its flag set.
-  assign error_events[ERROR_STRAY]    = stray_q;
+  assign error_events[ERROR_STRAY]    = strays_q != 3'd0;
   assign error_events[ERROR_OVERFLOW] = overflow_q;
   assign error_events[ERROR_LIMIT]    = limit_q;
   assign error_clear = (register_write && byte_addr == REG_ERROR) ? access_wdata[2:0] : 3'b000;
@@ -131,13 +132,18 @@ module gbs_regs
   assign clear_rows  = register_write && byte_addr == REG_ROW_COUNT;
   assign clear_lines = register_write && byte_addr == REG_LINE_COUNT;
 
+  // The stray count saturates, since a long run of strays could wrap it.
+  assign stray_sum = {1'b0, stray_count} + {30'd0, strays_q};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stray_count <= '0;
     end else if (clear_stray) begin
-      stray_count <= {31'd0, stray_q};
-    end else if (stray_q && stray_count != '1) begin
-      stray_count <= stray_count + 32'd1;
+      stray_count <= {29'd0, strays_q};
+    end else if (stray_sum[32]) begin
+      stray_count <= '1;
+    end else begin
+      stray_count <= stray_sum[31:0];
     end
   end
 

@@ -145,6 +145,6 @@ reason = "AHB-Lite inputs that the slave has no use for: burst type, protection,
 
 # A short run can't reach the saturation of the stray count.
 [[coverage.exclude]]
-module = "gbs_distributor"
+module = "gbs_regs"
 text = ["end else if (stray_sum[32]) begin"]
 reason = "the stray count saturates only after 2^32 - 1 stray rows, over a billion cycles at four rows a cycle, beyond any bench run"
