@@ -58,8 +58,9 @@ set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 670 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
-# The fabric reset is released synchronously to fab_clk by the system, so it
-# is timed like an AHB-Lite input into the flops that it clears directly.
+# The fabric reset is asserted at any time and released synchronously to
+# fab_clk by the system. It drives only asynchronous sets and clears, so its
+# release is timed as recovery and removal against fab_clk.
 set_input_delay {*}$fab_outside -max 670 [get_ports fab_rst_n]
 set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
 
@@ -92,12 +93,22 @@ set_output_delay {*}$fab_outside -min 0 $fab_scan_outputs
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# Crossings between the fabric and core clocks go only through the two-flop
-# synchronizers of the AHB-Lite bridge and the data that their handshake
-# holds steady. The two clocks are asynchronous, so hold between them has no
-# meaning, and the setup bound of one core period keeps the held data ahead of
-# the synchronized request.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# Crossings between the fabric and core clocks go only into the first stage of
+# the two-flop synchronizers of the AHB-Lite bridge and out of the request
+# fields and read data that their handshake holds steady. These four groups
+# are bounded by one core period, which keeps the held data ahead of the
+# synchronized request and acknowledge. The two clocks are asynchronous, so
+# hold between them has no meaning and is removed for these groups alone. Any
+# other path between the clocks stays timed as a synchronous one.
+set fab_to_core_sync [get_cells {u_ahb.u_bridge.u_*_sync.stage1*}]
+set core_to_fab_sync [get_cells {u_ahb.u_slave.u_*_sync.stage1*}]
+set request_fields [get_cells {u_ahb.u_slave.req_addr* u_ahb.u_slave.req_write* u_ahb.u_slave.req_wdata*}]
+set read_fields [get_cells {u_ahb.u_regs.read_data*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to $fab_to_core_sync
+set_false_path -hold -from [get_clocks fab_clk] -to $fab_to_core_sync
+set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+set_false_path -hold -from $request_fields -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fab_sync
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_fab_sync
+set_max_delay $core_period -ignore_clock_latency -from $read_fields -to [get_clocks fab_clk]
+set_false_path -hold -from $read_fields -to [get_clocks fab_clk]

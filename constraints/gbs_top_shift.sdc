@@ -76,7 +76,8 @@ set_input_delay {*}$fab_outside -min 0 $ahb_inputs
 set_output_delay {*}$fab_outside -max 670 $ahb_outputs
 set_output_delay {*}$fab_outside -min 0 $ahb_outputs
 
-# The fabric reset is released synchronously to fab_clk by the system.
+# The fabric reset is released synchronously to fab_clk by the system, and
+# its release is timed as recovery and removal.
 set_input_delay {*}$fab_outside -max 670 [get_ports fab_rst_n]
 set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
 
@@ -86,10 +87,18 @@ set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# The functional crossings between the two clocks keep the bound of the
-# functional mode. No chain changes clock, so shifting never crosses, and
-# hold between the two asynchronous clocks has no meaning.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# The functional crossings between the two clocks keep the groups and bound
+# of the functional mode. No chain changes clock, so shifting never crosses,
+# and hold between the two asynchronous clocks has no meaning.
+set fab_to_core_sync [get_cells {u_ahb.u_bridge.u_*_sync.stage1*}]
+set core_to_fab_sync [get_cells {u_ahb.u_slave.u_*_sync.stage1*}]
+set request_fields [get_cells {u_ahb.u_slave.req_addr* u_ahb.u_slave.req_write* u_ahb.u_slave.req_wdata*}]
+set read_fields [get_cells {u_ahb.u_regs.read_data*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to $fab_to_core_sync
+set_false_path -hold -from [get_clocks fab_clk] -to $fab_to_core_sync
+set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+set_false_path -hold -from $request_fields -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fab_sync
+set_false_path -hold -from [get_clocks core_clk] -to $core_to_fab_sync
+set_max_delay $core_period -ignore_clock_latency -from $read_fields -to [get_clocks fab_clk]
+set_false_path -hold -from $read_fields -to [get_clocks fab_clk]

@@ -48,6 +48,23 @@ path-classes: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
 	  || { tail -20 $(TOP_DIR)/6_final_path_classes.log; exit 1; }
 	@grep -v '^read ' $(TOP_DIR)/6_final_path_classes.log | tail -30
 
+# Paths between fab_clk and core_clk by constraint group, and the recovery
+# and removal of fab_rst_n, on the routed top at the slow corner
+.PHONY: crossing-report
+
+crossing-report: private export PLATFORM_DIR = $(PLATFORM)
+crossing-report: private export PARTITION_VIEWS := $(PARTITION_VIEWS)
+crossing-report: private export CORNER = SS
+crossing-report: private export TOP_SDC := $(TOP_SDC)
+crossing-report: private export TOP_NETLIST = $(TOP_DIR)/6_final.v
+crossing-report: private export TOP_SPEF = $(TOP_DIR)/6_final.spef
+crossing-report: private export REPORT = $(TOP_DIR)/6_final_crossings.rpt
+
+crossing-report: $(TOP_DIR)/6_final.odb $(PARTITION_VIEW_LIBS)
+	sta -no_splash -threads $(THREADS) -exit scripts/crossing_report.tcl > $(TOP_DIR)/6_final_crossings.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/6_final_crossings.log; exit 1; }
+	@cat $(TOP_DIR)/6_final_crossings.rpt
+
 # The shift mode at the slow and the fast corner, with the shift constraints
 FLAT_SHIFT_CORNERS := SS FF
 FLAT_SHIFT_TARGETS := $(addprefix flat-timing-shift-,$(FLAT_SHIFT_CORNERS))
@@ -368,7 +385,8 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RECORD_FLAG := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_MISSED := $(SIGNOFF_WHOLE_OUT)/missed
 SIGNOFF_SCRIPTS := check-partition check-top clock-top flat-timing counts scan-sim-partition scan-sim-top \
-  reset-sim-partition reset-sim-top ir-partition-load bad-inputs-ir reset-sweep views-check
+  reset-sim-partition reset-sim-top ir-partition-load bad-inputs-ir reset-sweep crossing-tests crossing-report \
+  views-check
 
 # In the top's run of release 1.0 with eight checks at a time, one proof step
 # of the mutant check was killed for memory while the DRC deck ran beside it,
