@@ -63,17 +63,24 @@ second reset synchronizer of the same kind beside each port
 neither port transfers from the pin's fall until the synchronous reset has
 cleared its register.
 
-The AHB-Lite response state is the one exception. Its two flops drive
-``ahb_hreadyout`` and ``ahb_hresp`` and are cleared by ``fab_rst_n`` itself at a
-``fab_clk`` edge. They leave reset at the first edge after the pin rises, while
-the synchronized reset stays low for two more edges. A transfer whose address
-phase comes in the first, second or third cycle after the release is therefore
-taken and held with wait states until the rest of the slave is running. This is
-why ``fab_rst_n`` must rise synchronously to ``fab_clk``, and the constraints time
-it like an AHB-Lite input. A pulse that falls and rises between two edges never
-reaches the response flops. For that case a waiting state that the slave did not
-take after the pulse is dropped while the synchronized reset is low, so that a
-transfer from before the pulse is not sent again.
+The AHB-Lite response state and the request to the core domain are the
+exceptions. The two response flops drive ``ahb_hreadyout`` and ``ahb_hresp``,
+and ``fab_rst_n`` sets and clears them asynchronously, together with the request
+flop. A fall of the pin at any time, even between two edges, therefore ends a
+waiting or ERROR state at once and leaves the slave in IDLE with the request
+low, and no flop samples the falling pin at its data input. The flops leave
+reset at the first edge after the pin rises, while the synchronized reset stays
+low for two more edges. A transfer whose address phase comes in the first,
+second or third cycle after the release is therefore taken and held with wait
+states until the rest of the slave is running. This is why ``fab_rst_n`` must
+rise synchronously to ``fab_clk``, and the constraints time its release as
+recovery and removal at these flops and at the reset synchronizer.
+
+The reset indication flops of both handshakes, described under `Reset
+handshakes`_, have no reset value of their own. A handshake flop takes a known
+value once the synchronizer of its acknowledge has sampled the other side, so
+at power-on, and after scan shift, both pins are held low together for at least
+four ``fab_clk`` cycles with both clocks running.
 
 Normal operation
 ----------------
@@ -151,15 +158,31 @@ synchronized request or acknowledge shows them steady.
 Reset handshakes
 ----------------
 
-The core reset indication rises with the core reset and stays high after it.
-While the fabric side sees it, a waiting transfer ends with ERROR, the request is
-lowered and no new one is raised, and the fabric side raises the core reset
-acknowledge. The core side takes no request before it sees that acknowledge
-together with the request low, and only then lowers the indication. The fabric
-side lowers the acknowledge when it sees the indication fall, and may raise a
-request from then on. A request that the core side sees after its indication has
-fallen is therefore a new one, and a transfer answered with ERROR is never
-carried out later.
+The core reset indication goes to the fabric side, and the fabric side answers
+it with the core reset acknowledge. While the fabric side sees the indication, a
+waiting transfer ends with ERROR, the request is lowered and no new one is
+raised, and the fabric side raises the acknowledge. The core side takes no
+request before it sees that acknowledge together with the request low, and only
+then lowers the indication. The fabric side lowers the acknowledge when it sees
+the indication fall, and may raise a request at the same edge.
+
+A core reset sets a flag that a raise of the indication is due, and the
+indication rises at the first edge at which the flag is set and the
+synchronized acknowledge is low. The synchronizers of the acknowledge and of the
+request into the core domain have no reset, so they show the other side's
+samples in time order across a core reset. A reset that comes just after the
+indication has fallen, before the fabric side has seen it fall, therefore keeps
+the indication low until the acknowledge of that handshake has fallen. We need
+this because the fabric side may already have seen the fall, lowered the
+acknowledge and raised a new request. Had the indication risen at once, the core
+side could take the stale acknowledge for an answer to the new indication,
+lower it and then carry out the request that the fabric side answers with
+ERROR. With the rule, the fabric side sees every fall of the indication, and an
+acknowledge that the core side sees high after a rise answers that rise. A
+request that the core side sees after its indication has fallen is therefore a
+new one, and a transfer answered with ERROR is never carried out later. For two
+edges after its reset the core side does not lower the indication, so that the
+request and the acknowledge that it judges were both sampled after the reset.
 
 Recovery from a core reset is set by the synchronizers on this path: the
 core's reset synchronizer, the acknowledge's synchronizer into the core domain
@@ -169,15 +192,20 @@ mapped word transfer whose address phase the slave samples 12 or more
 whatever the length of the reset pulse. An earlier transfer may get ERROR, and
 a transfer answered ERROR is never carried out. The bound covers the slowest
 case, a short pulse in which the fabric side must first see the indication and
-acknowledge it, with a full period of phase at every synchronizer.
+acknowledge it, with a full period of phase at every synchronizer. A second
+core reset that comes before the fabric side has seen the indication fall adds
+one round trip of the handshake, and the bound after the last of two or more
+such pulses is 18 ``fab_clk`` cycles.
 
-The fabric reset indication rises with the fabric reset. The core side first
-finishes an access that it has already taken, and returns the indication only
-when it is idle with its acknowledge low. The fabric side then lowers the
-indication, waits until the return has fallen, and only then raises a request. A
-transfer taken in the meantime waits with ``ahb_hreadyout`` low. The core side
-leaves the return high until the indication falls and takes no request
-meanwhile.
+The fabric reset handshake is built the same way in the other direction. The
+fabric reset indication rises with the fabric reset, once the return of the
+previous handshake is seen low. The core side first finishes an access that it
+has already taken, and returns the indication only when it is idle with its
+acknowledge low. It takes no request at an edge at which it sees the indication.
+The fabric side then lowers the indication, waits until the return has fallen,
+and only then raises a request. A transfer taken in the meantime waits with
+``ahb_hreadyout`` low. The core side leaves the return high until the indication
+falls and takes no request meanwhile.
 
 Each reset alone
 ----------------
@@ -196,7 +224,7 @@ it does the following.
    * - ``ahb_hreadyout``, ``ahb_hresp``
      - OKAY without wait states for IDLE and BUSY, and ERROR for every other
        transfer until the core reset handshake is over
-     - high and OKAY from the first ``fab_clk`` edge with the pin low
+     - high and OKAY from the fall of the pin
    * - ``ahb_hrdata``
      - unchanged
      - can take the data of a read that the reset cuts, at the first edge with
@@ -259,7 +287,7 @@ Outcome of each reset case
      - ERROR until the core reset handshake is over
      - none
    * - a core reset during the handshake of the previous one
-     - as for one longer core reset
+     - as for one longer core reset, with the recovery bound of 18 cycles
      - as for one longer core reset
 
 So an ERROR response for a mapped word access means that the access was not
@@ -389,8 +417,10 @@ is low. The sweep makes 768 fabric pulses.
      - 5
      - 17 (17)
 
-The figures are from seed 1 at commit 63ea317, and seeds 2 to 4 (on the RTL
-before that commit, whose changes leave the crossings alone) give at most the sixth edge (5.69 cycles). The
+The figures are from seed 1 at commit 63ea317, and the sweep gives the same
+figures on the RTL of 0adcf09, whose reset handshakes are those described
+above. Seeds 2 to 4 (on the RTL before 63ea317, whose changes leave the
+crossings alone) give at most the sixth edge (5.69 cycles). The
 slowest case is the one-cycle pulse, in which the fabric side must first see
 the indication and acknowledge it. The bound of 12 cycles therefore holds with
 about six cycles to spare. The RTL synchronizers settle at the first edge, so
@@ -410,6 +440,32 @@ write sampled 2.94 cycles after the release and answered ERROR.
 The sweep covers pass 1 and each reset alone on the RTL. Pulses shorter than
 a cycle are left to ``+test=reset_pulse`` of the top-level testbench, and
 overlapping resets and netlists are not swept.
+
+Reset pairs
+-----------
+
+``tb/gbs_crossing_tb.sv`` pulses a reset twice in quick succession, which the
+sweep does not, and ``make crossing-tests`` runs it in the simulator in about
+40 seconds on one core. Reads of a descriptor LO word, ID and STATUS, with IDLE
+transfers between them, stream on the bus throughout.
+
+* ``+test=core_reset_pair`` gives 1,312 pairs of core pulses, each mostly
+  shorter than a cycle, 1 to 5.2 ``fab_clk`` cycles apart, over a grid of
+  phases. Every read must end with ERROR and not be carried out, or with OKAY
+  and its own data, and no transfer may wait more than 400 cycles. In 48 more
+  pair settings, probe reads sampled 12 or more cycles after the second release
+  must get OKAY. That is stricter than the bound of 18 cycles, because the
+  synchronizers settle at the first edge in simulation. With seed 1 every probe
+  gets OKAY from the ninth edge.
+* ``+test=fab_reset_pair`` gives two ``fab_rst_n`` pulses between edges one
+  cycle apart, and a long pulse followed by a short one, with reads and writes
+  in flight and the master reset with the slave. A transfer that a pulse cut
+  must not be carried out later, a read ending with OKAY must carry its own
+  data, and writes are read back.
+* ``+test=stray_clear`` sends a pass-2 bucket of one row followed by 399 strays,
+  clears STRAY_COUNT and ERROR.STRAY after the last beat and reads both as 0.
+  It also finds, by a clearing write placed at each edge, the edge at which each
+  counter takes its events (see ``interface.rst``, Registers).
 
 Timing constraints
 ------------------
@@ -462,22 +518,33 @@ groups of this table as follows, with ``u_ahb`` as the block's instance in
 
 .. code-block:: tcl
 
-   set fab_to_core_sync [get_cells {u_ahb.u_bridge.u_*_sync.stage1$*}]
-   set core_to_fab_sync [get_cells {u_ahb.u_slave.u_*_sync.stage1$*}]
-   set request_fields [get_cells {u_ahb.u_slave.req_addr* u_ahb.u_slave.req_write$* u_ahb.u_slave.req_wdata*}]
+   set fab_to_core_sync [get_cells {u_ahb.u_bridge.u_*_sync.stage1*}]
+   set core_to_fab_sync [get_cells {u_ahb.u_slave.u_*_sync.stage1*}]
+   set request_fields [get_cells {u_ahb.u_slave.req_addr* u_ahb.u_slave.req_write* u_ahb.u_slave.req_wdata*}]
    set read_fields [get_cells {u_ahb.u_regs.read_data*}]
-   set_max_delay 869 -ignore_clock_latency -from [get_clocks fab_clk] -to $fab_to_core_sync
+   set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to $fab_to_core_sync
    set_false_path -hold -from [get_clocks fab_clk] -to $fab_to_core_sync
-   set_max_delay 869 -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
+   set_max_delay $core_period -ignore_clock_latency -from $request_fields -to [get_clocks core_clk]
    set_false_path -hold -from $request_fields -to [get_clocks core_clk]
-   set_max_delay 869 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fab_sync
+   set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_fab_sync
    set_false_path -hold -from [get_clocks core_clk] -to $core_to_fab_sync
-   set_max_delay 869 -ignore_clock_latency -from $read_fields -to [get_clocks fab_clk]
+   set_max_delay $core_period -ignore_clock_latency -from $read_fields -to [get_clocks fab_clk]
    set_false_path -hold -from $read_fields -to [get_clocks fab_clk]
 
-``fab_rst_n`` carries the AHB-Lite input delay of 670 ps, so the response flops
-that it clears directly and the recovery and removal of its reset synchronizer
-are timed against ``fab_clk``. The synchronizers' flops and the two reset
-synchronizers are the only flops that are not scan flops. The wide registers that
-load once an access, such as the request fields and the read data, sit behind
-clock gates whose test enable is ``scan_en``.
+Both mode constraints hold these lines, with ``$core_period`` at 869 ps, and the
+hand-off constraints carry them.
+
+A path between the clocks outside these four groups would be timed as a
+synchronous one, so it would show up as a failing path rather than pass
+unchecked. ``make crossing-report`` lists every path between the clocks of the
+routed top by group, with none outside them.
+
+``fab_rst_n`` reaches only the asynchronous sets and clears of the response
+flops, the request flop and the fabric reset synchronizer. It carries the
+AHB-Lite input delay of 670 ps, so its release is timed against ``fab_clk`` as
+recovery and removal at those four flops, and its fall needs no timing. The
+synchronizers' flops, the two reset synchronizers, and the three flops that
+``fab_rst_n`` sets or clears are the only flops that are not scan flops, because
+the library has no scan flop with an asynchronous set or clear. The wide
+registers that load once an access, such as the request fields and the read
+data, sit behind clock gates whose test enable is ``scan_en``.

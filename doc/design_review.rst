@@ -564,3 +564,126 @@ first partition layout. Figures of the grade's layouts are in
        until none is more than 30 ps late in the flow's timing
        (``PARTITION_PORT_CLOCK_BOUND``).
      - sign-off ``clocks`` of the grade's partition
+
+Review of the crossing reset handshakes
+=======================================
+
+Three faults of the AHB-Lite crossing (C1 to C3) were found against
+``crossings.rst`` by simulation after release 1.0. The changed handshakes and the
+asynchronous set and clear of the response flops change the architecture, so the
+plan for them was reviewed against the requirements before its layout, in the
+same way as the first plan. The review worked its cases by hand and in a timed
+model of the handshakes built from the plan's rules alone, with path delays up
+to a core period and an extra cycle at any synchronizer (the model is not part
+of the project). Its findings are C4 to C10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Two core resets a few fabric cycles apart, each shorter than a core
+       cycle. After the second, the core side's acknowledge synchronizer still
+       shows the first handshake's acknowledge, so it lowers the indication at
+       once and takes the next request, which the fabric side answers with
+       ERROR. A read answered ERROR is carried out and the next reads take the
+       data of the read before.
+     - serious
+     - The core reset indication rises only once the acknowledge of the
+       previous handshake is seen low, and has no reset value of its own. The
+       synchronizers of the acknowledge and the request into the core domain
+       have no reset, and the indication does not fall in the two edges after
+       a reset. The fabric reset handshake is built the same way.
+     - ``make crossing-tests`` (``core_reset_pair``), which failed 51 of 1,312
+       pairs before the fix
+   * - C2
+     - Two ``fab_rst_n`` pulses between edges, one cycle apart. No edge samples
+       the pin low, so a waiting state taken between them survives the second
+       pulse, and the transfer that the master dropped is carried out.
+     - serious
+     - ``fab_rst_n`` sets and clears the response flops asynchronously, which
+       drops every waiting and ERROR state at the fall. The logic that dropped
+       stale waiting states while the synchronized reset was low is removed.
+     - ``make crossing-tests`` (``fab_reset_pair``)
+   * - C3
+     - ``fab_rst_n`` falling 10 ps before a ``fab_clk`` edge changes the data
+       inputs of the response flops inside their setup window, so
+       ``ahb_hreadyout`` can go metastable on the bus. Timing saw the pin as an
+       AHB-Lite input and reported nothing.
+     - moderate
+     - The asynchronous set and clear of C2. The pin reaches no data input, and
+       its release is timed as recovery and removal.
+     - ``make crossing-report``
+   * - C4
+     - Two fabric pulses with a transfer taken between them, if the record of
+       the held transfer were kept outside the flops that the pin clears.
+     - serious in the plan as first written
+     - The waiting state is the two response flops alone, and the address
+       taken in the address phase is used only from a waiting state, so the
+       asynchronous clear drops the whole record.
+     - ``make crossing-tests`` (``fab_reset_pair``, pulses 1 to 14 cycles
+       apart)
+   * - C5
+     - A fabric reset just after a request rises, with the request arriving at
+       the core more than 464 ps later than the fabric reset indication. The
+       core side takes the request at the edge at which it returns the
+       indication, and a later read takes that access's acknowledge.
+     - serious in the plan as first written
+     - The core side takes no request at an edge at which it sees the fabric
+       reset indication, and ``crossings.rst`` says so.
+     - reasoning on the plan; zero-delay simulation cannot show it
+   * - C6
+     - The core indication falls at the second edge after a reset, when the
+       acknowledge is a real sample but the request's synchronizer still shows
+       its reset value. A write answered ERROR is then carried out if the
+       request path is slower than the acknowledge path by more than a core
+       period.
+     - moderate
+     - The request's synchronizer has no reset either, and the indication does
+       not fall in the two edges after a reset, so both are samples taken at
+       the same edges after the reset.
+     - reasoning on the plan; ``core_reset_pair`` runs the changed handshake
+       with zero delays
+   * - C7
+     - ``fab_rst_n`` falls in the setup window of the edge that launches a
+       request. The request flop and the gate of the 44 request-field flops
+       settle apart, and the core side carries out an access that mixes two
+       transfers' address and data.
+     - moderate
+     - The pin also clears the request flop asynchronously, so no request is
+       raised from that edge, and the next launch loads every field again.
+     - ``make crossing-report`` (recovery and removal of the request flop)
+   * - C8
+     - A removal check against the release alone lets an early release load a
+       wait state at the edge before it.
+     - minor
+     - ``fab_rst_n`` keeps a minimum input delay of 0, and removal is met at
+       the four flops that it sets or clears.
+     - ``make crossing-report``, sign-off ``slack``
+   * - C9
+     - A second core pulse just after the indication falls needs one more
+       round trip. A transfer sampled 12.7 cycles after the last release got
+       ERROR in the model, 17.4 cycles with slow paths and metastability.
+     - minor
+     - ``crossings.rst`` gives 18 ``fab_clk`` cycles after the last of two or
+       more such pulses, and 12 after a single pulse.
+     - ``make crossing-tests`` (worst probe at edge 9 with seed 1)
+   * - C10
+     - A fabric reset released before the core indication has a known value
+       leaves an unknown circulating through the handshake in four-state
+       simulation.
+     - minor
+     - Both resets are held low together for at least four ``fab_clk`` cycles
+       at power-on and after scan shift (``integration.rst``, Resets).
+     - ``make reset-sim-top``
+
+The review also worked through and found sound the claim that every
+acknowledge seen high after a rise of an indication answers that rise, every
+placement of one, two and three pulses of either reset at each transition of
+the handshakes, overlapping resets, and the recovery of 12 cycles after a
+single core pulse.

@@ -147,13 +147,16 @@ Resets
 
 ``core_rst_n`` can be asserted and released at any time. ``fab_rst_n`` can be
 asserted at any time but must be released synchronously to ``fab_clk``, since
-the AHB-Lite response flops are cleared by the pin directly, and the
-constraints time it as an AHB-Lite input (670 ps). ``fab_rst_n`` is the reset
+it sets and clears the AHB-Lite response flops and the request flop directly,
+and the constraints time its release as recovery and removal with the AHB-Lite
+input delay (670 ps). ``fab_rst_n`` is the reset
 of the AHB-Lite layer, so the master is reset with the slave. Each reset is
 released through a two-flop synchronizer of its own domain, so a pulse of any
 length resets its domain fully, provided its clock runs. ``core_clk`` must run
 while the unit is accessed, and an access made while it is stopped waits until
-it runs.
+it runs. At power-on and after scan shift both resets are held low together
+for at least four ``fab_clk`` cycles with both clocks running, because the reset
+indications of the crossing have no reset value of their own.
 
 Either reset can be asserted alone. The table in ``interface.rst`` (Reset of one
 clock domain) states what that does at every port, register and memory, and
@@ -249,7 +252,8 @@ Scan
 ====
 
 The block has 40 scan chains on ``scan_in`` and ``scan_out``. No chain changes
-clock. Every flop is a scan flop except the crossing and reset synchronizers.
+clock. Every flop is a scan flop except the crossing and reset synchronizers
+and the three flops that ``fab_rst_n`` sets or clears directly.
 The lengths below are those that the stitch printed in
 ``build/gbs_partition/3_place.log`` and ``build/gbs_top/3_place.log``.
 

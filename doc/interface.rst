@@ -464,7 +464,11 @@ the first read that the AHB-Lite path lets through can see it.
 Writing 1 to an ERROR bit clears it, and writing 0 leaves it. When an error occurs
 in the cycle of the clearing write, the bit stays set. A write of any value to a
 counter clears it, and the rows, lines or strays of that same cycle are counted
-after the clear, so none is lost.
+after the clear, so none is lost. A beat's rows reach ROW_COUNT at the second
+``core_clk`` edge after the edge at which the row port takes the beat, and its
+strays reach STRAY_COUNT and ERROR.STRAY at the third. A line reaches LINE_COUNT
+at the second edge after the line port takes it. A clearing write that takes
+effect at that edge keeps them, and one at a later edge clears them.
 
 Descriptors
 ===========

@@ -838,7 +838,8 @@ own analysis draws it (``make ir-partition-load``).
 Scan
 ====
 
-Every flop except the reset and crossing synchronizers is a scan flop. Scan shifts
+Every flop except the reset and crossing synchronizers and the three AHB-Lite
+flops that ``fab_rst_n`` sets or clears is a scan flop. Scan shifts
 at 100 MHz on both clocks.
 
 .. list-table::
