@@ -94,7 +94,7 @@ ci-flow: final-partition image-final-partition final-top image-top
 
 ci-checks: check-partition check-top early-partition early-top equivalence-partition equivalence-top \
   netlist-sim stage-checks counts bad-inputs reset-sweep reset-sweep-bad bench-offsets designs-check \
-  crossing-tests crossing-report
+  crossing-tests crossing-report crossing-report-bad
 
 # Each stage's slack and router violations, against signoff/pending
 stage-checks:

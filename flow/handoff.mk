@@ -65,6 +65,26 @@ crossing-report: $(TOP_DIR)/6_final.odb $(PARTITION_VIEW_LIBS)
 	  || { tail -20 $(TOP_DIR)/6_final_crossings.log; exit 1; }
 	@cat $(TOP_DIR)/6_final_crossings.rpt
 
+# The report must fail on a group that matches no flop.
+.PHONY: crossing-report-bad
+
+crossing-report-bad: private export PLATFORM_DIR = $(PLATFORM)
+crossing-report-bad: private export PARTITION_VIEWS := $(PARTITION_VIEWS)
+crossing-report-bad: private export CORNER = SS
+crossing-report-bad: private export TOP_SDC := tests/cases/crossings/no_read_fields.sdc
+crossing-report-bad: private export TOP_NETLIST = $(TOP_DIR)/6_final.v
+crossing-report-bad: private export TOP_SPEF = $(TOP_DIR)/6_final.spef
+crossing-report-bad: private export REPORT = $(TOP_DIR)/6_final_crossings_bad.rpt
+
+crossing-report-bad: $(TOP_DIR)/6_final.odb $(PARTITION_VIEW_LIBS)
+	@if sta -no_splash -threads $(THREADS) -exit scripts/crossing_report.tcl > $(TOP_DIR)/6_final_crossings_bad.log 2>&1; then \
+	  echo "bad input: the crossing report passed with an empty group"; exit 1; \
+	elif grep -q 'group read_fields matches no flop' $(TOP_DIR)/6_final_crossings_bad.log; then \
+	  echo "bad input: the crossing report refuses an empty group as it must"; \
+	else \
+	  echo "bad input: the crossing report failed for another reason"; tail -5 $(TOP_DIR)/6_final_crossings_bad.log; exit 1; \
+	fi
+
 # The shift mode at the slow and the fast corner, with the shift constraints
 FLAT_SHIFT_CORNERS := SS FF
 FLAT_SHIFT_TARGETS := $(addprefix flat-timing-shift-,$(FLAT_SHIFT_CORNERS))
