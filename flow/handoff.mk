@@ -49,21 +49,22 @@ path-classes: $(TOP_DIR)/6_final.odb $(PARTITION_DIR)/6_final.odb
 	@grep -v '^read ' $(TOP_DIR)/6_final_path_classes.log | tail -30
 
 # Paths between fab_clk and core_clk by constraint group, and the recovery
-# and removal of fab_rst_n, on the routed top at the slow corner
+# and removal of fab_rst_n, on the routed top at the slow and fast corners
 .PHONY: crossing-report
 
 crossing-report: private export PLATFORM_DIR = $(PLATFORM)
 crossing-report: private export PARTITION_VIEWS := $(PARTITION_VIEWS)
-crossing-report: private export CORNER = SS
 crossing-report: private export TOP_SDC := $(TOP_SDC)
 crossing-report: private export TOP_NETLIST = $(TOP_DIR)/6_final.v
 crossing-report: private export TOP_SPEF = $(TOP_DIR)/6_final.spef
-crossing-report: private export REPORT = $(TOP_DIR)/6_final_crossings.rpt
 
 crossing-report: $(TOP_DIR)/6_final.odb $(PARTITION_VIEW_LIBS)
-	sta -no_splash -threads $(THREADS) -exit scripts/crossing_report.tcl > $(TOP_DIR)/6_final_crossings.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/6_final_crossings.log; exit 1; }
-	@cat $(TOP_DIR)/6_final_crossings.rpt
+	@for corner in SS FF; do \
+	  CORNER=$$corner REPORT=$(TOP_DIR)/6_final_crossings_$$corner.rpt \
+	    sta -no_splash -threads $(THREADS) -exit scripts/crossing_report.tcl > $(TOP_DIR)/6_final_crossings_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/6_final_crossings_$$corner.log; exit 1; }; \
+	  echo "== $$corner"; cat $(TOP_DIR)/6_final_crossings_$$corner.rpt; \
+	done
 
 # The report must fail on a group that matches no flop.
 .PHONY: crossing-report-bad
