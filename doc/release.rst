@@ -4,10 +4,12 @@ Release 1.0
 
 Release 1.0 of FrontageRoad-GBS is commit **435f4f0** (RTL frozen at 63ea317,
 flow, constraints, benches and sign-off configurations as of 435f4f0). The
-commits after it change documentation, run records and the testbench: 8c42435
-adds start offset patterns to the ``pass2`` run, which leave the design, its
-layouts and the partition's mutant result as they were
-(``runs/bench_offsets.rst``).
+commits after it up to the grade's work change documentation, run records and
+the testbench: 8c42435 adds start offset patterns to the ``pass2`` run, which
+leave the design, its layouts and the partition's mutant result as they were
+(``runs/bench_offsets.rst``). The crossing repairs from 0adcf09 on change the
+top's RTL, constraints and layout and are not part of this release
+(``runs/crossing_repairs.rst``).
 
 How it was made
 ===============

@@ -949,10 +949,16 @@ reach the estimate.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 63ea317. From there on an RTL change needs a reason
+The RTL is frozen at commit 0adcf09. From there on an RTL change needs a reason
 from a report, a review or a failing test, which its commit message names.
 
-The first freeze, at 6da6d51, was reopened once. The partition's IR report at
+The freeze at 63ea317 was reopened for three faults of the top's AHB-Lite
+crossing and stray counting that the crossing tests showed
+(``crossings.rst``, design review C1 to C10). 0adcf09 changes only the top's
+reset handshakes, the fabric reset of the response and request flops, and the
+counting of strays. The partition's RTL is that of 63ea317.
+
+The first freeze, at 6da6d51, was reopened once before. The partition's IR report at
 SS showed 156.6 mW of macro power, most of it the macros' clock pins switching
 in every cycle, so 63ea317 gates each macro clock per access in the memory
 wrappers (`Memory clocks`_, design review M1 to M9). The same commit folds the
