@@ -68,11 +68,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair slows paths with weaker drivers, and one such driver (an INVx1
 # over 37 um to a hold buffer) broke the slew limit once extracted, so the
-# limits are repaired again after it. Sign-off's extraction reads a long
-# straight wire much slower than ours (a BUFx12f over 221 um to one buffer:
-# 209 ps here, 324 ps there against 320 ps), so 40% of the limit is kept in
-# hand.
-repair_design -slew_margin 40
+# limits are repaired again after it, with 15% in hand for the difference
+# between the global route's estimate and extraction.
+repair_design -slew_margin 15
 
 eco_legalize $block $cells_before
 
