@@ -310,3 +310,39 @@ record says what was read and decided.
      - -
      - 0
      - -
+   * - crossing_repairs, first layout of the mended RTL
+     - top, 0adcf09 before C7
+     - final, sign-off ``--only`` probes
+     - +8.9 / +4.1 (sign-off)
+     - 0.0
+     - +12.1 / +11.8 (sign-off)
+     - -
+     - 0
+     - -
+   * - crossing_repairs, mended RTL
+     - top, 79e225d flow (0adcf09 RTL)
+     - final; global route -112.5 ps listed
+     - +4.5
+     - 0.0
+     - +12.2
+     - 106 edges, all with free tracks
+     - 0
+     - 9,901
+   * - crossing_repairs, whole runs
+     - partition d13adf2, top d13adf2 and 970b24d
+     - whole sign-off, top at -j 4
+     - +47.3 / +10.2
+     - 0.0
+     - +10.9 / +11.9
+     - -
+     - 0
+     - 9,901
+   * - crossing_repairs, slew attempts
+     - top, 68c13ee and a trial
+     - ECO and final, sign-off ``--only electrical,slack``
+     - +5.7 and +3.6
+     - 0.0
+     - +12.2
+     - -
+     - 0
+     - -

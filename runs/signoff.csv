@@ -44,19 +44,19 @@ gbs_top,bench_pass1_start_ns,15405.2
 gbs_top,bench_pass2_address_order_rows_per_cycle,0.529
 gbs_top,bench_pass2_bucket_cycles,1586
 gbs_top,bench_pass2_interleaved_rows_per_cycle,1.726
-gbs_top,cell_area_um2,9540.63
-gbs_top,core_area_um2,143496
-gbs_top,die_area_um2,143496
+gbs_top,cell_area_um2,9901.32
+gbs_top,core_area_um2,143511
+gbs_top,die_area_um2,143511
 gbs_top,excepted_endpoints,576
-gbs_top,exceptions,14
-gbs_top,hold_slack_ns,0.011901
+gbs_top,exceptions,22
+gbs_top,hold_slack_ns,0.011937
 gbs_top,max_delays_ns,0.869
 gbs_top,period_ns,0.869
-gbs_top,power_mw,268.754
-gbs_top,setup_slack_ns,0.063673
-gbs_top,synth_cells,25266
-gbs_top,timed_endpoints,54058
-gbs_top,wire_length_um,1.17027e+06
+gbs_top,power_mw,268.877
+gbs_top,setup_slack_ns,0.010185
+gbs_top,synth_cells,25170
+gbs_top,timed_endpoints,53958
+gbs_top,wire_length_um,1.37537e+06
 gbs_top_g125,bench_pass1_end_ns,21441.2
 gbs_top_g125,bench_pass1_end_to_end_rows_per_cycle,3.724
 gbs_top_g125,bench_pass1_rows_per_cycle,4
