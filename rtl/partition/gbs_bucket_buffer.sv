@@ -117,9 +117,12 @@ module gbs_bucket_buffer (
         .wr_data (write_row)
       );
 
-      // The gather takes a bank's data only in the cycle after its read.
+      // The gather takes a bank's data only in the cycle after its read. The
+      // disable condition reads rst_n as it is after the edge, so the check
+      // also requires rst_n sampled high at the edge before, where the read
+      // was issued.
       a_gather_after_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-        gather_take[slot][half] |-> $past(bank_read[slot][half]));
+        $past(rst_n) === 1'b1 && gather_take[slot][half] |-> $past(bank_read[slot][half]));
 
       // A write and a read of one word in one cycle give unknown read data.
       a_no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)

@@ -372,24 +372,31 @@ module gbs_tail_pipeline (
   );
 
   // checks
+  //
+  // The disable condition reads rst_n as it is after each edge, and the
+  // properties read the values sampled before it. A check that compares values
+  // sampled at several edges therefore also requires rst_n sampled high at
+  // each edge between them, so that every register it compares took a
+  // functional update there and none took its reset.
 
   // Without a hold, a row reaches its tail write three cycles after the
   // partition input register, inside the limit of five. A hold delays every
   // stage alike, as the next check shows.
   a_tail_latency: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    $past(take_row && head_from_port, 3) && $past(advance, 2) && $past(advance, 1) && advance
+    $past(rst_n, 3) === 1'b1 && $past(rst_n, 2) === 1'b1 && $past(rst_n, 1) === 1'b1
+    && $past(take_row && head_from_port, 3) && $past(advance, 2) && $past(advance, 1) && advance
     |-> (|tail_write) && (stage3_key == $past(head_row[63:32], 3)));
 
   // Bank data is taken only in the cycle after its read, because a bank
   // that is not read keeps its clock off and holds its last word.
   a_bank0_data_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    stage2_take_bank0 |-> $past(tail_read[0]));
+    $past(rst_n) === 1'b1 && stage2_take_bank0 |-> $past(tail_read[0]));
   a_bank1_data_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    stage2_take_bank1 |-> $past(tail_read[1]));
+    $past(rst_n) === 1'b1 && stage2_take_bank1 |-> $past(tail_read[1]));
 
   // A stall holds every stage and the bypass registers, and issues no access.
   a_stall_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    $past(!advance) |-> ({stage1_valid, stage1_flush, stage1_row, stage1_bucket,
+    $past(rst_n) === 1'b1 && $past(!advance) |-> ({stage1_valid, stage1_flush, stage1_row, stage1_bucket,
                    stage2_valid, stage2_flush, stage2_row, stage2_bucket,
                    stage2_state_open, stage2_state_count,
                    stage3_valid, stage3_flush, stage3_bucket, stage3_key, stage3_value,
@@ -411,6 +418,6 @@ module gbs_tail_pipeline (
 
   // The open row seen by a held stage-2 row does not change during the stall.
   a_stall_keeps_tail_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
-    $past(stage2_valid && !advance) |-> (tail_row === $past(tail_row)));
+    $past(rst_n) === 1'b1 && $past(stage2_valid && !advance) |-> (tail_row === $past(tail_row)));
 
 endmodule
