@@ -96,7 +96,12 @@ since the bypass compares the whole bucket number.
 Checks in the bench
 ===================
 
-The assertions below run in every testbench run on the RTL.
+The assertions below run in every testbench run on the RTL. Each is off while
+the unit's ``rst_n`` is low. One that compares values sampled at several edges
+(``$past``) also needs ``rst_n`` sampled high at every edge that it spans, so
+that it never compares a register across its reset; ``make stall-reset-tests``
+resets a partition for two cycles in an output stall and in free traffic with
+all of them on.
 
 .. list-table::
    :header-rows: 1

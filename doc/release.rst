@@ -8,8 +8,9 @@ commits after it up to the grade's work change documentation, run records and
 the testbench: 8c42435 adds start offset patterns to the ``pass2`` run, which
 leave the design, its layouts and the partition's mutant result as they were
 (``runs/bench_offsets.rst``). The crossing repairs from 0adcf09 on change the
-top's RTL, constraints and layout and are not part of this release
-(``runs/crossing_repairs.rst``).
+top's RTL, constraints and layout, and d6a3361 the partition's assertions;
+neither is part of this release (``runs/crossing_repairs.rst``,
+``runs/stall_assertions.rst``).
 
 How it was made
 ===============

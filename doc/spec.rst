@@ -949,14 +949,22 @@ reach the estimate.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 0adcf09. From there on an RTL change needs a reason
+The RTL is frozen at commit d6a3361. From there on an RTL change needs a reason
 from a report, a review or a failing test, which its commit message names.
+
+The freeze at 0adcf09 was reopened for assertion code alone: the partition's
+assertions that compare values sampled at several edges failed at the edge
+that releases a two-cycle partition reset during an output stall (``make
+stall-reset-tests``). d6a3361 qualifies each of them by ``rst_n`` sampled at
+every edge that it spans. Synthesis drops assertion code, so the partition's
+synthesized netlist is that of 0adcf09 byte for byte and both levels keep
+their layouts.
 
 The freeze at 63ea317 was reopened for three faults of the top's AHB-Lite
 crossing and stray counting that the crossing tests showed
 (``crossings.rst``, design review C1 to C10). 0adcf09 changes only the top's
 reset handshakes, the fabric reset of the response and request flops, and the
-counting of strays. The partition's RTL is that of 63ea317.
+counting of strays; it left the partition's RTL as it was at 63ea317.
 
 The first freeze, at 6da6d51, was reopened once before. The partition's IR report at
 SS showed 156.6 mW of macro power, most of it the macros' clock pins switching
@@ -1100,6 +1108,6 @@ needed.
 Release
 =======
 
-Release 1.0 of this specification's design is commit 435f4f0, with the RTL of
-the freeze above. Its sign-off verdicts, the pending row that stands and the
+Release 1.0 of this specification's design is commit 435f4f0, with the RTL
+frozen at 63ea317. Its sign-off verdicts, the pending row that stands and the
 runs that made them are in the release note (``doc/release.rst``).

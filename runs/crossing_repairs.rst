@@ -295,5 +295,6 @@ What was not done or stays weak
   assertion's reset qualifier already reads high while ``$past`` still sees
   the state before the reset. The lines were right. The partition is outside
   this change, so the assertions stay as they are; the bench's
-  ``reset_pulse`` and ``core_reset`` runs do not reach the case.
+  ``reset_pulse`` and ``core_reset`` runs do not reach the case. (Mended
+  later, in assertion code only, at d6a3361: ``runs/stall_assertions.rst``.)
 * The 1.25 GHz grade was not laid out again on the mended RTL.

@@ -346,3 +346,12 @@ record says what was read and decided.
      - -
      - 0
      - -
+   * - stall_assertions, whole runs
+     - both, d6a3361 (970b24d layouts)
+     - whole sign-off, top at -j 4
+     - +47.3 / +10.2
+     - 0.0
+     - +10.9 / +11.9
+     - -
+     - 0
+     - 9,901
