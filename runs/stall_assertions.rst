@@ -119,6 +119,11 @@ Results
   * The target ends ``signoff: FAIL: gbs_top`` because the top's verdict is
     ``SIGNOFF OPEN``.
 
+* ``.ci/run`` on a clean clone of 17a0529 with an empty HOME and an empty
+  build folder: CI PASS in 49 minutes. Its build's synthesized netlists and
+  final netlists of both levels are byte for byte those of the layouts signed
+  off above.
+
 Not done: a ``--release`` run; a run of the 1.25 GHz grade, whose layouts
 stay those of 84660d5; a test of the same reset at the top, through its
 ``core_rst_n`` pin and reset synchronizer (the partition test covers the
