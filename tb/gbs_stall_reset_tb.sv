@@ -14,7 +14,6 @@ module gbs_stall_reset_tb;
   import gbs_model_pkg::*;
 
   localparam real PERIOD = 1.0;
-  localparam int  ROUNDS = 6;
 
   logic         core_clk;
   logic         core_rst_n;
@@ -156,6 +155,20 @@ module gbs_stall_reset_tb;
     end
   endtask
 
+  // Wait until a row reaches stage 3 of the tail pipeline in free traffic
+  task automatic wait_stage3(string what);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 1000) begin
+        fail($sformatf("%s: no row reached stage 3 in %0d cycles", what, cycles));
+        return;
+      end
+    end while (dut.u_tail.stage3_valid !== 1'b1);
+  endtask
+
   // core_rst_n low at exactly two rising edges
   task automatic two_cycle_reset();
     @(negedge core_clk);
@@ -282,9 +295,7 @@ module gbs_stall_reset_tb;
         out_ready = 1'b1;
         spacing = 3;
         fill_stall(round);
-        do begin
-          @(posedge core_clk);
-        end while (dut.u_tail.stage3_valid !== 1'b1);
+        wait_stage3(what);
       end
       repeat (wait_cycles) @(posedge core_clk);
 
