@@ -124,6 +124,26 @@ Results
   final netlists of both levels are byte for byte those of the layouts signed
   off above.
 
+Excerpts of the two sign-off logs of ``make signoff`` at d6a3361
+(``build/signoff/whole/``):
+
+.. code-block:: text
+
+   SIGNOFF PASS gbs_partition: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   PASS  slack        36 of 36 items passed, 548 s
+   PASS  ir           2 of 2 items passed, 1122 s
+   PASS  mutants      2 of 2 items passed, 1100 s
+
+   SIGNOFF OPEN gbs_top (not signed off): 28 passed; open: ir, electrical; not applicable: frozen, antenna, faults, record
+   PASS  slack        48 of 48 items passed, 748 s
+   OPEN  ir           0 of 2 items passed, 1684 s
+     drop/VDD  3.5925 % (at most 2), 22.6 mV at u_partition_2 (206.987, 50.696)
+     drop/VSS  3.461 % (at most 2), 21.8 mV at u_partition_0 (206.303, 223.272)
+   OPEN  electrical   11 of 13 items passed, 747 s
+     slew/func/SS   1 pins over; worst load_slew50885/A 0.324 ns (at most 0.32)
+     slew/shift/SS  1 pins over; worst load_slew50885/A 0.324 ns (at most 0.32)
+   PASS  mutants      2 of 2 items passed, 4158 s
+
 Not done: a ``--release`` run; a run of the 1.25 GHz grade, whose layouts
 stay those of 84660d5; a test of the same reset at the top, through its
 ``core_rst_n`` pin and reset synchronizer (the partition test covers the
