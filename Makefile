@@ -33,6 +33,7 @@ include tb/bench.mk
 include tb/reset_sweep.mk
 include tb/crossing.mk
 include tb/stall_reset.mk
+include tb/ahb_transfer.mk
 include flow/partition.mk
 include flow/top.mk
 include tb/netlist.mk
@@ -95,7 +96,7 @@ ci-flow: final-partition image-final-partition final-top image-top
 
 ci-checks: check-partition check-top early-partition early-top equivalence-partition equivalence-top \
   netlist-sim stage-checks counts bad-inputs reset-sweep reset-sweep-bad bench-offsets designs-check \
-  crossing-tests crossing-report crossing-report-bad stall-reset-tests
+  crossing-tests crossing-report crossing-report-bad stall-reset-tests ahb-transfer-tests ahb-transfer-tests-bad
 
 # Each stage's slack and router violations, against signoff/pending
 stage-checks:

@@ -407,7 +407,7 @@ SIGNOFF_RECORD_FLAG := $(if $(filter 1,$(SIGNOFF_RECORD)),--record)
 SIGNOFF_MISSED := $(SIGNOFF_WHOLE_OUT)/missed
 SIGNOFF_SCRIPTS := check-partition check-top clock-top flat-timing counts scan-sim-partition scan-sim-top \
   reset-sim-partition reset-sim-top ir-partition-load bad-inputs-ir reset-sweep crossing-tests crossing-report \
-  stall-reset-tests views-check
+  stall-reset-tests ahb-transfer-tests views-check
 
 # In the top's run of release 1.0 with eight checks at a time, one proof step
 # of the mutant check was killed for memory while the DRC deck ran beside it,
