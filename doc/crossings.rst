@@ -467,6 +467,49 @@ transfers between them, stream on the bus throughout.
   It also finds, by a clearing write placed at each edge, the edge at which each
   counter takes its events (see ``interface.rst``, Registers).
 
+Transfer types
+--------------
+
+The common bus master of the benches issues only NONSEQ and IDLE transfers, so
+``tb/gbs_ahb_transfer_tb.sv`` drives ``gbs_top`` with a pipelined master of
+its own and judges every bus phase at the ports against the rules of `Normal
+operation`_. A selected NONSEQ or SEQ word access to a mapped address must
+wait at least one cycle and end OKAY with its effect, a refused one must get
+the two-cycle ERROR at once, IDLE and BUSY must get a zero-wait OKAY and change
+nothing, and ``ahb_hreadyout`` must stay high while another slave's data phase
+runs. Reads are compared with a model of CTRL, the counters, the descriptors,
+the staging register and the read-hold register.
+
+The phase lists keep to AHB-Lite's burst rules. A BUSY carries the address of
+the next beat, which the SEQ after it repeats, and a BUSY in a write burst
+drives the complement of that beat's data, so a BUSY that was taken as a write
+leaves a wrong value behind. The lists contain:
+
+* INCR and INCR4 descriptor bursts with single and double BUSY beats, some of
+  them held through the wait states of the beat before;
+* halfword and byte bursts, refused beat by beat;
+* INCR bursts from the counters into unmapped space, with a BUSY on the first
+  unmapped word before its SEQ;
+* bursts with ``ahb_hsel`` low over written descriptors, and transfers of
+  this slave held behind another slave's wait states of 15 cycles;
+* selected IDLE transfers that would write, and INCR bursts that end with BUSY
+  and then IDLE on DESC.HI and on CTRL;
+* 24 random descriptor bursts, selected or not.
+
+``make ahb-transfer-tests`` runs it in the four-state simulator (397 phases
+with seed 1, under a second). ``make ahb-transfer-tests-bad`` runs it on a copy
+of the slave whose HTRANS_SEQ constant is one bit wide, so that it ignores SEQ
+and takes BUSY, and passes only if the bench fails on a SEQ beat. The other
+faults of the decode that it was run on are in ``runs/ahb_transfer_types.rst``.
+
+The bench looks at the bus ports alone, so a write that the core domain
+carries out twice goes unseen. A BUSY taken inside a write burst shows only by
+its wait states, because the SEQ that follows writes the same word. With no
+rows flowing, the ERROR flags and counters read 0 whether a clearing write was
+carried out or not. WRAP bursts, resets during a burst and clocks off their
+nominal periods are not tried, and the slave's ``ahb_hresp`` in another slave's
+data phase is not judged.
+
 Timing constraints
 ------------------
 

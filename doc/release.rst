@@ -10,7 +10,8 @@ leave the design, its layouts and the partition's mutant result as they were
 (``runs/bench_offsets.rst``). The crossing repairs from 0adcf09 on change the
 top's RTL, constraints and layout, and d6a3361 the partition's assertions;
 neither is part of this release (``runs/crossing_repairs.rst``,
-``runs/stall_assertions.rst``).
+``runs/stall_assertions.rst``). 00c975a adds a bench of the AHB-Lite transfer
+types and changes no design file (``runs/ahb_transfer_types.rst``).
 
 How it was made
 ===============
