@@ -81,7 +81,9 @@ Not run
 -------
 
 The layouts, netlists and sign-off are unchanged, since no RTL changed, and no
-whole sign-off run was made for this test. The bench runs only in the
-four-state simulator. It is not one of sign-off's benches, so sign-off's
-mutant and coverage checks do not use it. Its weaknesses are listed at the end
+whole sign-off run was made for this test. The make targets run the bench
+in the four-state simulator only. Built once outside them in Verilator 5.046,
+with the crossing bench's options, it passed with the same counts. It is not
+one of sign-off's benches, so sign-off's mutant and coverage checks do not use
+it. Its weaknesses are listed at the end
 of Transfer types in ``doc/crossings.rst``.
