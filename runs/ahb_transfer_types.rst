@@ -32,6 +32,8 @@ Runs at 00c975a, in the four-state simulator with seed 1:
     least one wait state, 0 wait states, hreadyout,hresp by cycle: 10
 
 * The same bench with seeds 2 to 6 passes.
+* ``.ci/run`` on a clean clone of 5ee38a7 with an empty home and build folder:
+  ``CI PASS`` in 40 minutes, with both targets above passing in it.
 
 Other faults
 ------------
