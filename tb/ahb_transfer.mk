@@ -37,7 +37,7 @@ ahb-transfer-tests-bad: $(BENCH_RTL) $(AHB_TRANSFER_FILES)
 	@$(call run_simulation,$(AHB_TRANSFER_BAD)/files.f,$(AHB_TRANSFER_TOP),,$(AHB_TRANSFER_BAD)/ahb_transfer.log); \
 	status=$$?; \
 	if [ $$status -eq 1 ] && grep -q '^BENCH FAIL ahb_transfer' $(AHB_TRANSFER_BAD)/ahb_transfer.log \
-	   && grep -q -E 'SEQ (read|write) .*expected OKAY after at least one wait state' $(AHB_TRANSFER_BAD)/ahb_transfer.log; then \
+	   && grep -q -E ': SEQ (read|write) .*expected OKAY after at least one wait state' $(AHB_TRANSFER_BAD)/ahb_transfer.log; then \
 	  echo "ahb-transfer-tests-bad: pass, the bench fails on a SEQ beat as it must"; \
 	  grep -m2 '^ERROR' $(AHB_TRANSFER_BAD)/ahb_transfer.log | sed 's/^/  /'; \
 	else \
