@@ -10,7 +10,7 @@ AHB_TRANSFER_FILES := tb/gbs_model_pkg.sv \
 .PHONY: ahb-transfer-tests
 
 # In the four-state simulator
-ahb-transfer-tests: $(BENCH_RTL) $(AHB_TRANSFER_FILES)
+ahb-transfer-tests: $(BENCH_RTL) $(AHB_TRANSFER_FILES) $(BENCH_INCLUDES)
 	$(if $(value run_simulation),,$(error tools/tools.mk defines no run_simulation recipe))
 	@mkdir -p $(AHB_TRANSFER_BUILD)
 	@printf '%s\n' $(BENCH_RTL) $(BENCH_KIT_CELLS) $(AHB_TRANSFER_FILES) > $(AHB_TRANSFER_BUILD)/files.f
@@ -25,7 +25,7 @@ AHB_TRANSFER_BAD := $(AHB_TRANSFER_BUILD)/bad
 
 .PHONY: ahb-transfer-tests-bad
 
-ahb-transfer-tests-bad: $(BENCH_RTL) $(AHB_TRANSFER_FILES)
+ahb-transfer-tests-bad: $(BENCH_RTL) $(AHB_TRANSFER_FILES) $(BENCH_INCLUDES)
 	$(if $(value run_simulation),,$(error tools/tools.mk defines no run_simulation recipe))
 	@mkdir -p $(AHB_TRANSFER_BAD)
 	@sed 's/localparam logic \[1:0\] HTRANS_SEQ /localparam logic [1:1] HTRANS_SEQ /' rtl/top/gbs_ahb_slave.sv \

@@ -20,7 +20,7 @@ BENCH_FILES := tb/gbs_model_pkg.sv \
                tb/gbs_ahb_master.sv \
                tb/gbs_tb.sv
 # included by the benches of gbs_top
-BENCH_INCLUDES := tb/gbs_top_harness.svh
+BENCH_INCLUDES := tb/gbs_top_harness.svh tb/gbs_top_clocks.svh
 
 # The clock-gate cell: the kit's own model in the four-state simulator, a small
 # model of ours in Verilator, which cannot read the kit's primitives.

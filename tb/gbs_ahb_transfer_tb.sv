@@ -6,13 +6,7 @@ module gbs_ahb_transfer_tb;
   import gbs_pkg::*;
   import gbs_model_pkg::*;
 
-  // nominal clocks in picoseconds, coprime periods
-  localparam longint CORE_PERIOD = 869;
-  localparam longint CORE_HIGH = 434;
-  localparam longint CORE_FIRST = 435;
-  localparam longint FAB_PERIOD = 1333;
-  localparam longint FAB_HIGH = 666;
-  localparam longint FAB_FIRST = 877;
+  `include "gbs_top_clocks.svh"
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
   localparam logic [1:0] TRANS_BUSY = 2'b01;
@@ -41,9 +35,7 @@ module gbs_ahb_transfer_tb;
   localparam string TEST_NAME = "ahb_transfer";
 
   // ports of the unit
-  logic         core_clk;
   logic         core_rst_n = 1'b1;
-  logic         fab_clk;
   logic         fab_rst_n = 1'b1;
   logic         row_valid;
   logic         row_ready;
@@ -110,28 +102,6 @@ module gbs_ahb_transfer_tb;
   int        errors;
   bit        judging;
   gbs_random rng;
-
-  initial begin
-    core_clk = 1'b0;
-    #(CORE_FIRST);
-    forever begin
-      core_clk = 1'b1;
-      #(CORE_HIGH);
-      core_clk = 1'b0;
-      #(CORE_PERIOD - CORE_HIGH);
-    end
-  end
-
-  initial begin
-    fab_clk = 1'b0;
-    #(FAB_FIRST);
-    forever begin
-      fab_clk = 1'b1;
-      #(FAB_HIGH);
-      fab_clk = 1'b0;
-      #(FAB_PERIOD - FAB_HIGH);
-    end
-  end
 
   always @(posedge core_clk) begin
     cycle++;

@@ -6,15 +6,7 @@ module gbs_crossing_tb;
   import gbs_pkg::*;
   import gbs_model_pkg::*;
 
-  // Nominal clocks in picoseconds. The periods are coprime, so the phase
-  // pattern of the two clocks repeats exactly every CLOCK_PATTERN.
-  localparam longint CORE_PERIOD = 869;
-  localparam longint CORE_HIGH = 434;
-  localparam longint CORE_FIRST = 435;
-  localparam longint FAB_PERIOD = 1333;
-  localparam longint FAB_HIGH = 666;
-  localparam longint FAB_FIRST = 877;
-  localparam longint CLOCK_PATTERN = CORE_PERIOD * FAB_PERIOD;
+  `include "gbs_top_clocks.svh"
 
   // outcomes of a transfer that the slave took
   localparam int OPEN = 0;
@@ -52,14 +44,11 @@ module gbs_crossing_tb;
   localparam int LATENCY_RULE = 4;
 
   // ports of the unit
-  logic         core_clk;
   logic         core_rst_n = 1'b1;
-  logic         fab_clk;
   logic         fab_rst_n = 1'b1;
   logic         master_rst_n = 1'b1;
 
   `include "gbs_top_harness.svh"
-
   // run settings
   string      test_name;
   longint     seed;
@@ -68,28 +57,6 @@ module gbs_crossing_tb;
   longint     fab_cycle;
   int         errors;
   gbs_random  rng;
-
-  initial begin
-    core_clk = 1'b0;
-    #(CORE_FIRST);
-    forever begin
-      core_clk = 1'b1;
-      #(CORE_HIGH);
-      core_clk = 1'b0;
-      #(CORE_PERIOD - CORE_HIGH);
-    end
-  end
-
-  initial begin
-    fab_clk = 1'b0;
-    #(FAB_FIRST);
-    forever begin
-      fab_clk = 1'b1;
-      #(FAB_HIGH);
-      fab_clk = 1'b0;
-      #(FAB_PERIOD - FAB_HIGH);
-    end
-  end
 
   always @(posedge fab_clk) begin
     fab_cycle++;
