@@ -33,7 +33,10 @@ Runs at 00c975a, in the four-state simulator with seed 1:
 
 * The same bench with seeds 2 to 6 passes.
 * ``.ci/run`` on a clean clone of 5ee38a7 with an empty home and build folder:
-  ``CI PASS`` in 40 minutes, with both targets above passing in it.
+  ``CI PASS`` in 40 minutes, with both targets above passing in it. Again on
+  414c08a, after the clock generators moved into ``tb/gbs_top_clocks.svh``
+  and the bad input's pattern was narrowed to SEQ phases: ``CI PASS`` in 38
+  minutes, with the crossing tests and both targets passing.
 
 Other faults
 ------------
